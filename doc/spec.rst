@@ -1,0 +1,1170 @@
+Trapani-TLAS specification
+==========================
+
+Trapani-TLAS (``tlas``) is the top-level stage of the ray-tracing core. It holds
+up to 64 rays while the traversal unit walks the top-level BVH, caches the
+top-level nodes and the instance records, transforms each ray that hits an
+instance into object space, and sends the transformed ray east to BLAS
+traversal. It also carries the 528-bit L1-to-texture return bus of a
+neighbouring block from the north edge to the south edge. You integrate it as
+one flat ASAP7 block clocked at 0.680 ns (1.47 GHz at SS, 0.63 V, 100 C).
+
+The parameter ``SLICES`` sets the number of FMA slices in the transform. The
+planned value is 6 and the accepted range is 3 to 9. Every figure in this
+document is for ``SLICES`` = 6 unless it says otherwise.
+
+The behaviour seen at each port and register, with the outcome wherever two
+requests meet on one address or resource, is given in the document
+"Trapani-TLAS interface". The faults found in the design and the test that
+covers each are listed in "Trapani-TLAS design review".
+
+
+Data flow
+---------
+
+A ray arrives from the west once per ray ID. Its origin, direction, tmin and
+tmax (exactly 256 bits) are written into the world-ray save, and its mask,
+flags and control state into the in-flight table. The world-ray save is the
+block's only copy of the world ray and feeds every transform of that ray. The
+traversal unit keeps its own copy for the box tests.
+
+The traversal unit then drives three request channels, each with its own
+response channel:
+
+* node lookups, answered with the 64-byte node from the node cache,
+* stack operations (PUSH and POP) on the ray's short stack,
+* ray commands: INSTANCE, which carries an instance index, and RETIRE, which
+  frees the ray ID.
+
+INSTANCE looks up the instance cache, which is filled from L1 on a miss. If the
+ray mask and the instance mask share no bit, the ray is culled and the response
+says so. Otherwise the issue stage reads the world ray and broadcasts the
+384-bit matrix and the 224-bit ray operand (origin, direction, tmax) to the
+slices. tmin, the BLAS root, the instance ID, the ray ID and the flags follow
+the ray in an in-order side queue. The response to INSTANCE is sent once the
+object-space record has left east.
+
+The saved world ray never changes while the ray is in the block. The BLAS stage
+keeps each ray's closest hit and culls against the smaller of that hit and the
+record's tmax, so no tmax update returns to this block.
+
+Units
+~~~~~
+
++------------------------------+--------------------------------------+-------------------------------------------------+
+| unit                         | module                               | function                                        |
++==============================+======================================+=================================================+
+| ray intake, in-flight table  | ``tlas_ray_table``                   | accepts rays, keeps the state of 64 ray IDs,    |
+|                              |                                      | decodes INSTANCE and RETIRE                     |
++------------------------------+--------------------------------------+-------------------------------------------------+
+| node cache                   | ``tlas_node_cache``                  | 2 ways x 256 sets x 64 B, one lookup per cycle, |
+|                              |                                      | misses parked and answered from the fill        |
++------------------------------+--------------------------------------+-------------------------------------------------+
+| instance cache               | ``tlas_instance_cache``              | 256 direct-mapped 64 B instance records         |
++------------------------------+--------------------------------------+-------------------------------------------------+
+| ray stack                    | ``tlas_ray_stack``                   | world-ray save, 8-entry short stacks, spill and |
+|                              |                                      | refill over L1                                  |
++------------------------------+--------------------------------------+-------------------------------------------------+
+| transform                    | ``tlas_transform``,                  | broadcast to ``SLICES`` FMA slices,             |
+|                              | ``tlas_fma_slice``, ``tlas_fma``     | object-space record assembly                    |
++------------------------------+--------------------------------------+-------------------------------------------------+
+| L1 port                      | ``tlas_l1_port``                     | arbiter of four clients, credits, tags,         |
+|                              |                                      | response buffer                                 |
++------------------------------+--------------------------------------+-------------------------------------------------+
+| BLAS port                    | ``tlas_blas_port``                   | east output register, credit counter            |
++------------------------------+--------------------------------------+-------------------------------------------------+
+| stall                        | ``tlas_stall``                       | global stall decode and its local copies        |
++------------------------------+--------------------------------------+-------------------------------------------------+
+| register port                | ``tlas_csr``                         | reg_clk side, request/acknowledge crossing,     |
+|                              |                                      | core-side registers and counters                |
++------------------------------+--------------------------------------+-------------------------------------------------+
+| pass-through                 | ``tlas_passthrough``                 | two-stage 528-bit pipe, north to south          |
++------------------------------+--------------------------------------+-------------------------------------------------+
+| wrappers                     | ``tlas_sram_256x128``,               | macros, integrated clock gate, two-flop         |
+|                              | ``tlas_sram_256x32``,                | synchronizer, reset synchronizer                |
+|                              | ``tlas_sram_64x256``,                |                                                 |
+|                              | ``tlas_clock_gate``, ``tlas_sync``,  |                                                 |
+|                              | ``tlas_reset_sync``                  |                                                 |
++------------------------------+--------------------------------------+-------------------------------------------------+
+
+Internal modules share ``clk``, ``reset`` (synchronous, active high, the
+synchronized core reset) and ``stall``. A register holds when
+``stall && !reset``, so reset wins over the stall.
+
+
+Records
+-------
+
+Every record is a packed vector with bit 0 first. Within a vector of x, y and z
+components, x is at the low end. Every field of 32 bits or less is an IEEE
+binary32 value or an unsigned integer as its name says.
+
+Ray record (272 bits, ``trv_ray_data``)
+
+======================  ===========  ====================================
+field                   bits         notes
+======================  ===========  ====================================
+origin x, y, z          [95:0]       x [31:0], y [63:32], z [95:64]
+direction x, y, z       [191:96]     x [127:96], y [159:128], z [191:160]
+tmin                    [223:192]
+tmax                    [255:224]
+ray ID                  [261:256]
+mask                    [269:262]
+flags                   [271:270]
+======================  ===========  ====================================
+
+The world-ray save word (256 bits) is bits [255:0] of the ray record.
+
+Instance record (512 bits, one L1 line at instance_base + index x 64)
+
+======================  ===========  =============================================
+field                   bits         notes
+======================  ===========  =============================================
+matrix m[r][c]          [383:0]      element at [(4r + c) x 32 +: 32]
+BLAS root               [447:384]
+mask                    [455:448]
+instance ID             [487:456]
+reserved                [511:488]    ignored
+======================  ===========  =============================================
+
+In the matrix, row r = 0, 1, 2 gives the output component x, y, z, and column
+c = 0, 1, 2 multiplies the input x, y, z. Column 3 is the translation.
+
+Ray operand (224 bits, to the slices)
+
+======================  ===========
+field                   bits
+======================  ===========
+origin                  [95:0]
+direction               [191:96]
+tmax                    [223:192]
+======================  ===========
+
+Side record (136 bits, in the side queue)
+
+======================  ===========
+field                   bits
+======================  ===========
+tmin                    [31:0]
+BLAS root               [95:32]
+instance ID             [127:96]
+ray ID                  [133:128]
+flags                   [135:134]
+======================  ===========
+
+Object-space record (360 bits, ``blas_ray_data``)
+
+======================  ===========  ============================
+field                   bits         notes
+======================  ===========  ============================
+origin'                 [95:0]       transformed
+direction'              [191:96]     transformed
+tmin                    [223:192]    passed unchanged
+tmax                    [255:224]    passed unchanged
+BLAS root               [319:256]
+instance ID             [351:320]
+ray ID                  [357:352]
+flags                   [359:358]
+======================  ===========  ============================
+
+Short-stack word (256 bits): pointer i (i = 0 to 7, bottom first) at
+[32i +: 32].
+
+Addresses
+~~~~~~~~~
+
+Every L1 address is the byte address of a 64-byte line, so bits 5:0 are zero.
+The three base registers hold byte addresses and their bits 5:0 are ignored.
+
+============================  ==============================================  ====================
+object                        byte address                                    cache index
+============================  ==============================================  ====================
+node I (32 bits)              node_base + I x 64                              set I[7:0], tag I[31:8]
+instance J (32 bits)          instance_base + J x 64                          set J[7:0], tag J[31:8]
+spill block b of ray r        stack_base + (r x 8 + b) x 32                   none
+============================  ==============================================  ====================
+
+A spill or refill names the line that holds its 32-byte block (the address
+above with bits 5:0 cleared). Because the base has bits 5:0 at zero, bit 5 of
+the block address is b[0], so even blocks sit in the low half of a line and odd
+blocks in the high half.
+
+============  ==================================  ===============================
+half          ``l1_req_byte_enable``              data
+============  ==================================  ===============================
+low (b even)  0x0000_0000_FFFF_FFFF               ``l1_req_data[255:0]``
+high (b odd)  0xFFFF_FFFF_0000_0000               ``l1_req_data[511:256]``
+============  ==================================  ===============================
+
+A refill reads the whole line and takes the same half. Byte i of a line is at
+bits [8i+7:8i] of ``l1_req_data`` and ``l1_rsp_data``.
+
+
+Arithmetic
+----------
+
+The transform uses IEEE 754 binary32 fused multiply-add, r = a x b + c, with one
+rounding to nearest even. ``tlas_fma``, the reference model and the
+testbench's own checker all follow these rules, and results must match the
+reference model bit for bit.
+
+Inputs
+   A subnormal input (a, b or c) is replaced by a zero of the same sign before
+   anything else.
+
+NaN
+   Any NaN input, infinity times zero in either order, and infinity plus
+   infinity of the other sign in the addition give the canonical quiet NaN
+   0x7FC00000. No other result is NaN. Note that a subnormal times infinity is
+   a NaN, because the subnormal is first flushed to zero.
+
+Infinity
+   Infinite operands follow IEEE. Infinity times a finite nonzero value is an
+   infinity with the sign of the product, and infinity plus a finite value is
+   that infinity.
+
+Overflow
+   A finite result whose rounded magnitude exceeds the largest finite value
+   gives infinity with the sign of the result. Round to nearest even always
+   rounds overflow to infinity.
+
+Underflow
+   The exact result is rounded to 24 bits with an unbounded exponent range. If
+   that rounded magnitude is below 2^-126, the result is zero with the sign of
+   the exact result. A value that rounds up to exactly 2^-126 is kept as the
+   smallest normal number.
+
+Exact zero
+   If a x b + c is exactly zero, the sign follows IEEE round to nearest even.
+   The result is -0 only when a x b and c are both zero with negative sign
+   (-0 + -0). Every other exact zero is +0. Zeros from flushed inputs are zeros
+   of their own sign.
+
+No flags or exceptions are produced.
+
+Transform chains
+~~~~~~~~~~~~~~~~
+
+Each output component r = 0, 1, 2 of the object-space ray is a fixed chain of
+three FMAs over the columns x, y, z in that order::
+
+   origin'[r]    = fma(m[r][2], oz, fma(m[r][1], oy, fma(m[r][0], ox, m[r][3])))
+   direction'[r] = fma(m[r][2], dz, fma(m[r][1], dy, fma(m[r][0], dx, -0.0)))
+
+The origin chain starts from the translation term. The direction chain starts
+from the rounded product m[r][0] x dx, computed as an FMA with the addend -0.0
+(0x80000000) so that a product of -0 keeps its sign. The order of each chain is
+part of the rule, because every step rounds. tmin and tmax pass through
+unchanged.
+
+
+Ray intake and in-flight table
+------------------------------
+
+The in-flight table has one entry for each of the 64 ray IDs. An entry holds
+the ray's mask and flags, whether it is active, its short-stack depth (0 to
+8), the number of spilled blocks (0 to 8), the number of its spills not yet
+acknowledged, whether a node lookup of it is unanswered, whether an INSTANCE of
+it is unanswered, and whether a RETIRE of it is waiting.
+
+A ray record is accepted on ``trv_ray_valid`` and ``trv_ray_ready``. The block
+writes its 256-bit world part into the world-ray save at the ray ID, makes the
+entry active with an empty stack and no spilled blocks, and counts it in
+RAYS_IN. A ray record for an ID that is already active is a protocol
+violation. It is accepted, overwrites the saved ray, resets that ray's stack,
+and increments ERRORS.
+
+Commands are decoded as they are accepted:
+
+===========  ==========================================  ==========================================
+command      condition at acceptance                     outcome
+===========  ==========================================  ==========================================
+INSTANCE     ray active, no INSTANCE of it unanswered    instance lookup, then SENT or CULLED
+INSTANCE     an INSTANCE of the ray is unanswered        ERROR, counted in ERRORS
+RETIRE       ray active                                  RETIRED once the retire condition holds
+any          ray not active                              ERROR, counted in ERRORS
+===========  ==========================================  ==========================================
+
+RETIRE is answered with RETIRED only when no spill of that ray is
+unacknowledged and no INSTANCE of that ray is unanswered. The ID is free from
+the cycle of the RETIRED response. Responses of one ray on the command channel
+leave in request order, so an ERROR owed to a second INSTANCE follows the
+response to the first. Responses of different rays may pass each other. The
+block may hold ``trv_cmd_ready`` low while a waiting RETIRE or an owed ERROR
+occupies the command response path.
+
+Command response codes:
+
+=====  ========  ===============================================================
+code   name      meaning
+=====  ========  ===============================================================
+0      SENT      INSTANCE: the object-space record has left east
+1      CULLED    INSTANCE: ray mask AND instance mask is zero, nothing sent
+2      ERROR     INSTANCE while an INSTANCE of that ray is unanswered, or any
+                 command for a ray ID that is not active
+3      RETIRED   RETIRE done, the ID is free
+=====  ========  ===============================================================
+
+
+Node cache
+----------
+
+The node cache holds 2 ways of 256 sets of 64-byte top-level nodes. The node
+index I selects set I[7:0] and carries tag I[31:8] (24 bits). Each way keeps
+its 512-bit line in four 256x128 data macros, and its tags in one 256x32
+macro. Both ways are read on every lookup and both tags are compared in the
+same cycle. The valid bits and one LRU bit per set are flip-flops, so an
+invalidate clears them in one cycle.
+
+A fill installs into an invalid way (way 0 first), or else into the least
+recently used way. A hit or an install makes its way the most recently used.
+
+The cache takes one lookup per cycle. A hit is answered 4 unstalled cycles
+after the cycle in which the request is accepted, within the bound of 5. The
+pipeline of a hit is:
+
+=========  ===========================================================
+cycle      step
+=========  ===========================================================
+t          request accepted at the west port, set address registered
+t+1        tag and data macros read (access at the end of the cycle)
+t+2        read data at the macro outputs, tag compare, hit registered
+t+3        way select, response register loaded at the west edge
+t+4        ``trv_node_rsp_valid`` high with the node
+=========  ===========================================================
+
+A miss is parked in the miss queue and counted in NODE_MISSES. One fill is
+requested per line. A later lookup of a line whose fill is outstanding joins
+that fill and is also counted as a miss. Parked requests are answered from the
+fill data in the order they were parked, and are not replayed through the tag
+lookup, so a line evicted before its requesters are answered cannot starve
+them. A fill write and each answer from a fill take one lookup slot, and in
+that cycle ``trv_node_req_ready`` is low. This keeps every accepted hit within
+its 4 cycles. ``trv_node_req_ready`` is also low while the miss queue cannot
+take another entry.
+
+At most one node lookup of a ray may be unanswered. This keeps a hit of a ray
+from overtaking a parked miss of the same ray, which would break the order rule
+or, if the hit were held back, the 5-cycle bound. A second lookup of a ray with
+one unanswered is a protocol violation. It is still answered, in any order
+relative to the first, and it increments ERRORS.
+
+After an invalidate, every fill not yet written into the cache, whether still
+at L1 or already in the response buffer, answers the requests parked before the
+invalidate but does not install its line. No later request joins it.
+
+
+Instance cache
+--------------
+
+The instance cache holds 256 direct-mapped instance records of 64 bytes. The
+instance index J selects set J[7:0] with tag J[31:8]. Its data is four 256x128
+macros read together (one 512-bit record) and its tags one 256x32 macro. It
+follows the node cache's rules for misses, parked requests, fills and
+invalidates, with one way. Every INSTANCE that passes the decode makes exactly
+one lookup, counted in INST_HITS or INST_MISSES.
+
+On a hit (or when the fill returns) the block tests the ray mask against the
+instance mask. If they share no bit, the command is answered CULLED and nothing
+is sent. Otherwise the matrix, the ray operand read from the world-ray save and
+the side record are issued to the transform.
+
+
+Ray stack
+---------
+
+The ray stack keeps two 64x256 macros, both addressed by ray ID:
+
+* the world-ray save, written once per ray and read once per INSTANCE that is
+  issued to the transform,
+* the short stacks, one 256-bit word of 8 pointers per ray.
+
+The short-stack macro has no write mask, so a PUSH reads, modifies and writes
+the word.
+
+Stack operations
+~~~~~~~~~~~~~~~~
+
+A ray's stack holds up to 8 pointers in its word plus up to 8 spilled blocks of
+8 pointers, 72 pointers in all.
+
+==========================================  ===============================================  ========
+case                                        action                                           status
+==========================================  ===============================================  ========
+PUSH, word has fewer than 8 pointers        pointer stored on top                            OK
+PUSH, word full, fewer than 8 blocks        word spilled as block b = spilled count, word    OK
+spilled                                     restarts with the new pointer
+PUSH, word full, 8 blocks spilled           pointer not stored, sticky STATUS bit 0 set      OVERFLOW
+POP, word not empty                         top pointer returned                             OK
+POP, word empty, blocks spilled             last block (b = spilled count - 1) refilled,     OK
+                                            its top pointer returned, 7 pointers remain
+POP, word empty, nothing spilled            nothing changes, pointer 0                       EMPTY
+any operation on a ray that is not active   nothing changes, pointer 0                       INACTIVE
+==========================================  ===============================================  ========
+
+A refill of block b is issued only after the spill of block b is acknowledged,
+because the L1 port gives no order between a write and a later read of the same
+address. Stack responses of one ray leave in request order, and responses of
+different rays may pass each other. ``trv_stack_rsp_pointer`` is 0 for PUSH
+and for every status other than OK.
+
+Stack response codes:
+
+=====  ==========  ===========================================================
+code   name        meaning
+=====  ==========  ===========================================================
+0      OK          PUSH done, or POP with the pointer
+1      EMPTY       POP with nothing on the stack and nothing spilled
+2      OVERFLOW    PUSH beyond 72 pointers, pointer not stored, sticky bit set
+3      INACTIVE    operation on a ray ID that is not active, nothing changes
+=====  ==========  ===========================================================
+
+Stack L1 operations in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stack counts its L1 operations in flight. An operation is counted from the
+cycle in which its request transfers at the L1 port until its response arrives
+in the response buffer. The limit is 2. The count is not held by the stall,
+so a response that arrives during a stall lowers it and can end the stall.
+Counting from the transfer rather than from the PUSH or POP matters: a spill
+counted from its PUSH would raise the stall while its own request still waited
+at the L1 port, and the stall would then block that request for ever.
+
+
+Transform and FMA slices
+------------------------
+
+Each slice has one FMA and transforms one whole ray in a frame of 18 unstalled
+cycles. Cycles 0 to 5 issue the first operation of the six chains (origin x,
+y, z and direction x, y, z), cycles 6 to 11 the second and cycles 12 to 17 the
+third. The second operation of a chain issued in cycle j needs the result of
+the first, issued in cycle j - 6, so the FMA latency L must be at most 6
+cycles. The FMA is planned in 4 to 5 stages.
+
+A slice loads its operand registers (384-bit matrix plus 224-bit ray operand,
+608 bits) from the broadcast bus once per ray, behind a clock gate. With N
+slices started on distinct cycles, the unit completes N rays every 18 unstalled
+cycles. Completions fall on distinct cycles, so the east port sends at most one
+record per cycle.
+
+``tlas_transform`` takes a ray in a cycle with ``issue_valid``,
+``issue_ready`` and ``!stall``. ``issue_ready`` is combinational from slice
+state and means that some slice can take a ray in this cycle. ``out_valid``
+and ``out_record`` are meaningful only with the stall low, and the BLAS port
+takes the record in that same cycle. The stall already guarantees an east
+credit.
+
+``tlas_fma`` has the ports ``clk``, ``stall``, ``reset``, ``in_valid``,
+``a``, ``b``, ``c`` (32 bits each), ``out_valid`` and ``result`` (32 bits),
+with a fixed latency L (at most 6) in unstalled cycles.
+
+
+L1 port
+-------
+
+The L1 port serves four clients: node fill (0), instance fill (1), spill (2)
+and refill (3). Each client offers ``req_valid`` and ``req_addr[41:0]``, and
+the spill client also ``req_byte_enable[63:0]`` and ``req_data[511:0]``. The
+port returns ``req_ready`` with the assigned ``req_tag[1:0]``, either because
+the request transfers at the L1 pins in this cycle or because the port has
+taken it into its request register. Responses reach the client as
+``rsp_valid``, ``rsp_tag`` and ``rsp_data`` from the response buffer, and the
+client consumes one with ``rsp_ready``. Every client handshake happens only in
+a cycle with the stall low.
+
+Each request (read or write) takes one credit and one of four tags. The credit
+counter is 3 bits, resets to 0, and counts up on every cycle with
+``l1_req_credit`` high. The partner returns at most 4 credits in all. A tag is
+free again when its response has been consumed from the response buffer. The
+buffer holds one 512-bit line for each tag, so it never overflows, and it keeps
+filling while the stall is high. Reads have all 64 byte enables set. A write
+is acknowledged by a response with its tag, and its data is ignored.
+
+
+BLAS port
+---------
+
+The east output register sends one object-space record per cycle at most. The
+credit counter is 4 bits and resets to 0. Each cycle with ``blas_ray_credit``
+high adds one credit and each record sent takes one. The partner returns at
+most 8 credits in all, its buffer depth. The counter is not held by the stall.
+
+
+Stall
+-----
+
+``stall`` is the OR of three flip-flops. Each is loaded in every cycle (never
+held) with a flag for the next cycle, computed from registered state and the
+credit inputs:
+
+==========  ==========================================================
+flop        set for the next cycle when
+==========  ==========================================================
+east        the BLAS credit counter's next value is zero
+l1          the L1 credit counter's next value is zero
+stack       the stack's L1 operations in flight will be at the limit of 2
+==========  ==========================================================
+
+The stall holds every pipeline register of the block in the cycle it is high,
+through the clock-gate enable of each stage or the enable of a register without
+a gate. Each macro wrapper gates the macro's clock with ``!stall | reset``, so a
+stalled cycle gives the macro no edge and its read data stays on its outputs.
+There are no skid buffers. A transfer at any port happens only in a cycle with
+the stall low, so every outgoing valid and every ready is gated with it.
+
+The stall does not hold:
+
+* the BLAS and L1 credit counters,
+* the count of stack L1 operations in flight,
+* the L1 response buffer, which keeps taking responses,
+* the pass-through bus,
+* the register port and its crossings,
+* the invalidate pending bits,
+* the stall-cycle counter,
+* the three stall flops themselves.
+
+The three flag flops are duplicated as separate registers for each port group
+(west, north, east) plus the core set, and synthesis must keep every copy. The
+port gating then uses a local copy and does not wait for the die-wide tree.
+
+Reset has priority over the stall. While the core is in reset, every clock-gate
+enable and register enable is forced on, so the synchronous reset reaches every
+stage although both credit counters are zero. The stall flops reset to 0, and
+every valid and ready output is low in reset regardless.
+
+The stall is its own path group in every timing report. Its paths include the
+enables of the macro clock gates.
+
+
+Invalidate
+----------
+
+Writing CONTROL with bit 0 set marks an invalidate of the node cache as
+pending, and bit 1 one of the instance cache. The pending bits are not held by
+the stall. The register write is acknowledged once its pending bits are set.
+
+A pending bit is cleared in the unstalled cycle in which its cache applies it.
+Applying an invalidate clears every valid bit, marks every fill not yet
+installed as no-install (at L1 or in the response buffer), and stops later
+requests from joining those fills. The cache applies the pending bit in the
+first unstalled cycle after it is set. A lookup accepted in that cycle is made
+after the invalidate.
+
+Guarantee: a node lookup accepted after the write's acknowledgement is seen at
+``reg_ack`` never hits a line installed before the invalidate. A lookup
+accepted before that may be answered with the old line. The same holds for
+INSTANCE and the instance cache.
+
+Because the pending bits are not held, an invalidate written during a long
+stall is kept until the first unstalled cycle. A bit that the stall held would
+be lost if it were cleared by a one-cycle pulse that the held cache never saw.
+
+
+Register port
+-------------
+
+The register port runs on ``reg_clk`` (4.0 ns, asynchronous to ``clk``) with
+its own reset ``reg_rst_n``. The registers themselves live in the core domain
+and are reset by the core reset. The host runs a four-phase level handshake:
+
+1. Drive ``reg_addr``, ``reg_write`` and ``reg_wdata``, and raise ``reg_req``.
+2. Wait for ``reg_ack`` high, then take ``reg_rdata``.
+3. Drop ``reg_req`` and wait for ``reg_ack`` low.
+
+The request and acknowledge levels cross between the clocks through two-flop
+synchronizers. Address, write data and read data are held stable while the
+handshake is open, so their paths are a qualified crossing with a
+``set_max_delay`` of 0.680 ns. The core reset is synchronized into ``reg_clk``
+and holds ``reg_ack`` low while the core is in reset.
+
+Note that an access cut by a core reset can be performed again after the reset.
+The register side must then keep an acknowledge from that repeated access from
+being taken for the host's next access: the core must have seen the request
+low between the two.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 32 bits at byte addresses. ``reg_addr`` bits 1:0 are ignored.
+
+=====  ==============  ========  ==========  ====================================================
+addr   name            access    reset       meaning
+=====  ==============  ========  ==========  ====================================================
+0x00   ID              RO        0x544C0001  block identifier and version
+0x04   CONTROL         WO        none        bit 0 invalidates the node cache, bit 1 the instance
+                                             cache, reads 0
+0x08   NODE_BASE_LO    RW        0           node base bits 31:0 (bits 5:0 read as written,
+                                             ignored)
+0x0C   NODE_BASE_HI    RW        0           node base bits 41:32 in bits 9:0
+0x10   INST_BASE_LO    RW        0           instance base bits 31:0
+0x14   INST_BASE_HI    RW        0           instance base bits 41:32 in bits 9:0
+0x18   STACK_BASE_LO   RW        0           stack base bits 31:0
+0x1C   STACK_BASE_HI   RW        0           stack base bits 41:32 in bits 9:0
+0x20   STATUS          RO, W1C   0           bit 0 stack overflow seen, bit 1 protocol error seen,
+                                             both sticky, write 1 clears
+0x24   RAYS_IN         RO        0           rays accepted
+0x28   RAYS_OUT        RO        0           object-space records sent
+0x2C   NODE_HITS       RO        0           node lookups that hit
+0x30   NODE_MISSES     RO        0           node lookups that missed (parked)
+0x34   INST_HITS       RO        0           instance lookups that hit
+0x38   INST_MISSES     RO        0           instance lookups that missed (parked)
+0x3C   SPILLS          RO        0           spill requests
+0x40   REFILLS         RO        0           refill requests
+0x44   STALL_CYCLES    RO        0           core cycles with the stall high, not in reset
+0x48   ERRORS          RO        0           ERROR responses and counted violations
+=====  ==============  ========  ==========  ====================================================
+
+Bits 31:10 of the HI registers read 0 and ignore writes. Other addresses read 0
+and ignore writes. Counters are 32 bits, wrap, and are reset by the core reset.
+STATUS bit 1 is set whenever ERRORS counts. If a STATUS bit is set and cleared
+in the same cycle, it stays set. Every register write is idempotent,
+so an access cut by a core reset may take effect once or twice with the same
+result.
+
+
+Pass-through
+------------
+
+``tex_out_data`` in clk cycle t equals ``tex_in_data`` in cycle t - 2. The two
+stages are never stalled and never reset. The first stage sits in the cell rows
+along the north edge and the second along the south edge, both in the
+pass-through corridor. In shift mode the stage flops are part of the scan
+chains like every other flop.
+
+
+Wrappers
+--------
+
+``tlas_sram_256x128``, ``tlas_sram_256x32`` and ``tlas_sram_64x256`` have the
+ports ``clk``, ``reset``, ``stall``, ``enable``, ``write``, ``address``,
+``write_data`` and ``read_data``. Each contains a ``tlas_clock_gate`` with
+enable ``!stall | reset`` and the macro (``fakeram_256x128``,
+``fakeram7_256x32``, ``fakeram7_64x256``) with ``ce_in`` = ``enable`` and
+``we_in`` = ``write``. Read data appears one cycle after the access at the
+macro output and is not registered again.
+
+``tlas_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``)
+instantiates the kit's ``ICGx1_ASAP7_75t_R`` (pins ``GCLK``, ``ENA``, ``SE``,
+``CLK``) or a stronger ICG of the kit. ``test_enable`` is tied to 0 in RTL,
+and the flow connects ``scan_en`` to every ICG's ``SE`` pin.
+
+``tlas_sync`` (``clk``, ``reset``, ``d``, ``q``) is a two-flop synchronizer.
+``tlas_reset_sync`` (``clk``, ``async_reset_n``, ``test_mode``,
+``reset_n_sync``) asserts asynchronously, releases through two flops, and is
+bypassed by the reset pin when ``test_mode`` is 1.
+
+
+Protocol rules
+--------------
+
+These rules bind the traversal unit and the two partners. The block counts the
+violations it can see in ERRORS.
+
+* A ray is sent once per ray ID between RETIREs.
+* At most one node lookup of a ray is unanswered.
+* Every request gets exactly one response. Responses of one ray on one channel
+  come in request order (node channel: one at a time per ray). Responses of
+  different rays may pass each other.
+* The traversal unit sends RETIRE only after every response of the ray on the
+  node and stack channels, and reuses the ID only after the RETIRED response.
+* The traversal unit sends RETIRE only once the BLAS stage has finished every
+  record of the ray and cleared its closest hit for that ID. Without this rule
+  a reused ray ID could inherit the previous ray's closest hit in the BLAS
+  stage. The block cannot see this condition, so it binds the traversal unit
+  and BLAS between themselves.
+* A refill of block b is issued only after the spill of block b is
+  acknowledged, and spill depth is at most 8 blocks.
+* The node response channel has no ready, and the traversal unit always
+  accepts.
+
+
+Links
+-----
+
+``blas_link_up``, ``l1_link_up`` and ``trv_link_up`` are registered outputs
+that are low while the core is in reset, including the cycles of the reset
+synchronizer's release.
+
+While ``blas_link_up`` or ``l1_link_up`` is low, that partner sends nothing (no
+credit, no record, no response) and discards its responses to requests made
+before the link fell. When the link rises, the partner returns its full credit
+count (8 for BLAS, 4 for L1). Before L1 returns any credit on a new link, it
+performs or drops every write that it accepted before ``l1_link_up`` fell.
+Otherwise a spill from before a core reset could land after a new ray's spill
+to the same address and overwrite it.
+
+When ``trv_link_up`` falls, the traversal unit drops every outstanding request
+and every ray ID. After it rises, it sends its rays again. The traversal unit
+sends nothing while ``trv_link_up`` is low. Without this link the traversal
+unit would wait for ever after a core-only reset for responses that the reset
+discarded.
+
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register-port domain.
+Each is asserted asynchronously and released through a two-flop reset
+synchronizer in its own clock. Every other register takes a synchronous reset
+from the synchronized reset. Only control state is reset. Data paths and macro
+contents are not. Both clocks must run while either reset is asserted. With
+``test_mode`` = 1 the reset synchronizers are bypassed by the reset pins.
+
+==========================  =============================================================
+reset                       effect
+==========================  =============================================================
+``rst_n`` alone             clears the in-flight table, the stacks' state, both caches'
+                            valid bits, the miss queues, the credit counters (to 0), the
+                            counters and the core-side registers (bases to 0). All three
+                            links fall and ``reg_ack`` is held low.
+``reg_rst_n`` alone         aborts the register access in progress. Core state is
+                            unchanged.
+both                        both effects. Each reset must meet its own minimum length.
+==========================  =============================================================
+
+After a reset of the register port alone, each side waits for the other's
+handshake level to be idle before it starts again.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must be low for at least 8 clk cycles (5.44 ns), and ``reg_rst_n``
+for at least 4 reg_clk cycles (16.0 ns). The figures follow from the
+synchronizer depths of both clocks.
+
+For ``rst_n``:
+
+* The assertion reaches the synchronous reset inputs asynchronously, so the
+  first clk edge after it may reset only part of the logic. The second edge
+  resets every control register, with every enable forced on. This needs 2 clk
+  cycles.
+* The register side must see the core reset, to hold ``reg_ack`` low. It
+  samples the core's reset level through a two-flop synchronizer in reg_clk. A
+  level is certain to be captured by a reg_clk edge outside that flop's
+  setup and hold window only if it lasts one reg_clk period plus the window,
+  about 4.0 ns + 0.1 ns. The release through the core's own synchronizer
+  stretches the level by at least one more clk cycle, which is not counted.
+  This needs 4.1 / 0.680 = 6.03, so 7 clk cycles.
+* 8 clk cycles (5.44 ns) leave 1.34 ns over the 4.1 ns, a third of a reg_clk
+  period, for clock tolerance and metastability resolution.
+
+For ``reg_rst_n``:
+
+* As for the core, the second reg_clk edge after the assertion resets the
+  whole register side, so the request level toward the core is low after at
+  most 2 reg_clk cycles.
+* The core then sees the low request through its two-flop synchronizer within
+  3 clk edges and drops its acknowledge level on the next, 4 x 0.680 = 2.72 ns
+  in all, inside one more reg_clk cycle. The core's acknowledge is then low
+  before the register side leaves reset, so the register side's acknowledge
+  synchronizer, held at idle in reset, never shows an idle that is false. This
+  needs 3 reg_clk cycles.
+* 4 reg_clk cycles leave one reg_clk cycle of margin, which covers one extra
+  edge of metastability resolution in each synchronizer.
+
+Together, the two resets may be asserted and released in any order. Each must
+meet its own minimum. The register side accepts its first access only when it
+is out of reset, sees the core out of reset, and sees the core's acknowledge
+idle.
+
+First cycle after reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Let cycle r be the first clk cycle in which the synchronized core reset is low.
+It begins at the second clk edge after ``rst_n`` rises (the third if the first
+edge resolves late). With ``test_mode`` = 1 it begins at the first edge.
+
+* In cycle r the stall flops still hold their reset value 0, and the readies
+  may already be high. No transfer happens, because the traversal unit sends
+  nothing while ``trv_link_up`` is low and nothing inside the block is pending.
+* The three links rise in cycle r + 1. The partners may return credits from
+  that cycle on.
+* From cycle r + 1 the stall is high until both credit counters are nonzero.
+  It falls in the cycle after the one in which the later partner's first
+  credit arrives, at the earliest in cycle r + 2. That is the first cycle in
+  which any port can transfer. STALL_CYCLES counts these cycles.
+* ``reg_ack`` stays low until the register side sees the core reset released,
+  2 or 3 reg_clk edges after cycle r begins. An access open across the core
+  reset is then performed and acknowledged.
+
+After a reset of the register port alone, the register side leaves reset at
+the second reg_clk edge after ``reg_rst_n`` rises (the third if the first
+resolves late). ``reg_req`` is sampled from the next edge on, and ``reg_ack``
+rises within 8 reg_clk cycles of the first edge that samples ``reg_req`` high
+while the core is out of reset.
+
+
+Clocks and modes
+----------------
+
+===============  ===========  ======================================  ===========================
+clock            port         func                                    shift
+===============  ===========  ======================================  ===========================
+core             ``clk``      0.680 ns                                5.0 ns
+register port    ``reg_clk``  4.0 ns, asynchronous to ``clk``         5.0 ns, same edge as ``clk``
+===============  ===========  ======================================  ===========================
+
+The modes are ``func`` and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1).
+Capture is not a mode of this block. Uncertainty is 20 ps for setup and 8 ps
+for hold in both modes, with 5% OCV at both corners (SS and FF). The crossing
+paths of the register port are constrained with ``set_max_delay`` 0.680 ns in
+func mode.
+
+
+Ports
+-----
+
+Port budgets count from the mean clock arrival at the port registers. Every
+input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 56 12 8
+
+   * - interface
+     - edge
+     - ports
+     - budget
+     - pins
+   * - ray in
+     - west
+     - ``trv_ray_valid``, ``trv_ray_ready``, ``trv_ray_data[271:0]``
+     - 270 ps
+     - 274
+   * - node lookup
+     - west
+     - ``trv_node_req_valid``, ``trv_node_req_ready``, ``trv_node_req_ray[5:0]``, ``trv_node_req_index[31:0]``
+     - 270 ps
+     - 40
+   * - node response
+     - west
+     - ``trv_node_rsp_valid``, ``trv_node_rsp_ray[5:0]``, ``trv_node_rsp_data[511:0]``
+     - 270 ps
+     - 519
+   * - stack request
+     - west
+     - ``trv_stack_req_valid``, ``trv_stack_req_ready``, ``trv_stack_req_pop``, ``trv_stack_req_ray[5:0]``, ``trv_stack_req_pointer[31:0]``
+     - 270 ps
+     - 41
+   * - stack response
+     - west
+     - ``trv_stack_rsp_valid``, ``trv_stack_rsp_ray[5:0]``, ``trv_stack_rsp_status[1:0]``, ``trv_stack_rsp_pointer[31:0]``
+     - 270 ps
+     - 41
+   * - ray command
+     - west
+     - ``trv_cmd_valid``, ``trv_cmd_ready``, ``trv_cmd_retire``, ``trv_cmd_ray[5:0]``, ``trv_cmd_instance[31:0]``
+     - 270 ps
+     - 41
+   * - command response
+     - west
+     - ``trv_cmd_rsp_valid``, ``trv_cmd_rsp_ray[5:0]``, ``trv_cmd_rsp_status[1:0]``
+     - 270 ps
+     - 9
+   * - traversal link
+     - west
+     - ``trv_link_up``
+     - 270 ps
+     - 1
+   * - object-space rays
+     - east
+     - ``blas_ray_valid``, ``blas_ray_data[359:0]``, ``blas_ray_credit``, ``blas_link_up``
+     - 270 ps
+     - 363
+   * - L1 requests
+     - north
+     - ``l1_req_valid``, ``l1_req_write``, ``l1_req_tag[1:0]``, ``l1_req_addr[41:0]``, ``l1_req_byte_enable[63:0]``, ``l1_req_data[511:0]``, ``l1_req_credit``, ``l1_link_up``
+     - 370 ps
+     - 624
+   * - L1 responses
+     - north
+     - ``l1_rsp_valid``, ``l1_rsp_tag[1:0]``, ``l1_rsp_data[511:0]``
+     - 370 ps
+     - 515
+   * - pass-through in
+     - north
+     - ``tex_in_data[527:0]``
+     - 310 ps
+     - 528
+   * - pass-through out
+     - south
+     - ``tex_out_data[527:0]``
+     - 310 ps
+     - 528
+   * - register port
+     - east
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
+     - 2.0 ns on reg_clk
+     - 77
+   * - scan
+     - east
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - shift mode
+     - 18
+   * - clock and reset
+     - south
+     - ``clk``, ``rst_n``
+     - none
+     - 2
+
+Every port is a scalar or a packed vector. ``scan_out`` is tied low in RTL and
+the flow stitches the chains.
+
+The west edge carries 966 pins, the north edge 1,667, the east edge 458 and the
+south edge 530, 3,621 in all. On the 188 um west edge that is 5.1 pins per um
+against 36.5 tracks per um on M4 and M6 together (14%). The north edge's 1,667
+pins over 283 um use 16% of the M5 and M7 tracks. The 528 pass-through pins at
+each end fall within the 40 um corridor and use 36% of its M5 and M7 tracks.
+
+Internal time at each boundary, after the external budget and the setup
+uncertainty:
+
+==================  ========  ============  ====================
+interface           period    budget        left inside
+==================  ========  ============  ====================
+west, east          680 ps    270 ps        390 ps
+north (L1)          680 ps    370 ps        290 ps
+pass-through        680 ps    310 ps        350 ps
+register port       4.0 ns    2.0 ns        1.98 ns
+==================  ========  ============  ====================
+
+
+Throughput
+----------
+
+A ray takes 18 FMA operations (2 vectors x 3 components x 3 columns). One slice
+issues one operation per unstalled cycle, so it finishes a ray in 18 cycles,
+and N slices started on distinct cycles finish N rays every 18 unstalled
+cycles, 18/N cycles per ray. At N = 6 that is one ray every 3 cycles, and over
+the range it is 6.0 (N = 3) to 2.0 (N = 9) cycles per ray.
+
+The world-ray save has one port. With k instance hits per ray, each transform
+costs one read plus 1/k of the ray's single write, so the port is busy
+(1 + 1/k) accesses per 18/N cycles, an occupancy of (1 + 1/k) N / 18.
+
+===  ======  ======  ======
+N    k = 1   k = 2   k = 4
+===  ======  ======  ======
+3    33%     25%     21%
+6    67%     50%     42%
+8    89%     67%     56%
+9    100%    75%     63%
+===  ======  ======  ======
+
+The port has room for any k up to N = 8. At N = 9 a ray with one instance hit
+fills the port exactly, so the sustained workload at N = 9 needs rays with at
+least two instance hits. The command channel carries (1 + 1/k) commands per
+18/N cycles, at most one per 2 cycles, and the east port at most one record
+per 2 cycles, both within one per cycle.
+
+
+Timing budget per stage
+-----------------------
+
+At SS a stage has 680 ps less 20 ps setup uncertainty, about 80 ps of flop
+clock-to-output and setup, and about 30 ps of 5% OCV on the launch and capture
+clock paths, so about 550 ps remain for logic and wire.
+
+=================================  ========  =================================================
+stage                              cycles    budget
+=================================  ========  =================================================
+macro read (node, instance, save,  1         218 ps at typical, 240 ps with a 10% derate
+stack)                                       (estimate), about 310 ps left for the next logic
+node tag compare                   1         after the read, in its own cycle
+node way select to the west edge   1         512-bit 2:1 select and the route to the response
+                                             register, closes at RVT only in a cycle of its own
+node hit, accept to response       4         bound 5, one cycle of margin
+FMA                                4 to 5    L at most 6
+stall to its loads                 1         three flops at the die centre reach about 500 ICG
+                                             enables and the 17 macro clock gates
+stall at the L1 port               1         290 ps left inside the 370 ps budget, of which a
+                                             die-wide tree would take about 275 ps, leaving
+                                             about 15 ps, so the port gates use local copies
+pass-through stage to stage        1         north rows to south rows, 188 um on M5 and M7
+=================================  ========  =================================================
+
+The macros have typical-only timing views, so they are timed with a 10%
+derate, and every figure that rests on them (the read, the hold repair on
+their inputs, the macro power) is an estimate. Hold at FF on the macro inputs
+needs about one delay cell per input pin, about 2,310 pins (12 x 138,
+3 x 42, 2 x 264, estimate).
+
+
+Test
+----
+
+The block has full scan in 8 chains, stitched by placement after the first
+global placement and balanced to within 2%. The reg_clk flops sit at the end of
+chain 7 behind a lockup latch. The reset synchronizers are bypassed by the
+reset pins when ``test_mode`` is 1. ``scan_en`` drives every ICG's test enable.
+The scan ports exist in RTL with ``scan_out`` tied low, and the flow connects
+them.
+
+
+Memories
+--------
+
+=================  =====================  =====  ==================  ===========
+use                macro                  count  per lookup          power (est)
+=================  =====================  =====  ==================  ===========
+node data          ``fakeram_256x128``    8      4 per way, both     6 mW each
+                                                 ways read
+node tags          ``fakeram7_256x32``    2      one per way         2 mW each
+instance data      ``fakeram_256x128``    4      one 512-bit record  6 mW each
+instance tag       ``fakeram7_256x32``    1      one                 2 mW
+world-ray save     ``fakeram7_64x256``    1      by ray ID           5 mW
+short stacks       ``fakeram7_64x256``    1      by ray ID           5 mW
+=================  =====================  =====  ==================  ===========
+
+The 17 macros draw about 88 mW at full rate (12 x 6 + 3 x 2 + 2 x 5), an
+estimate for the IR analysis. The kit's models OR each write into the old word,
+and ``fakeram7_64x256`` ships no model, so the project keeps its own overwrite
+models in ``tb/macros/`` with the kit's module names. They are used in every
+RTL and netlist simulation. A write overwrites the word, an edge with ``ce_in``
+low makes ``rd_out`` unknown as the kit's model does, and a read of a word never
+written gives unknown. The testbench refills ways that are already occupied so
+that an OR of two words would show.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.5 times as wide as it is high, sized for 62%
+starting utilization counting standard cells and macros over the core.
+
+=====================================  ============  ==========================
+item                                   area (um2)    source
+=====================================  ============  ==========================
+12 x ``fakeram_256x128`` 16.72 x 84    16,853.8      macro LEF
+3 x ``fakeram7_256x32`` 8.36 x 42      1,053.4       macro LEF
+2 x ``fakeram7_64x256`` 33.25 x 46.8   3,112.2       macro LEF
+macros                                 21,019.3
+cells with scan                        11,500        estimate until synthesis
+clock tree and repair                  500           estimate
+total                                  33,019
+core at 62%                            53,260
+=====================================  ============  ==========================
+
+At 1.5:1 the core is 282.6 x 188.4 um, near 280 x 187 um. The cell figures
+are estimates until the first synthesis replaces them with the scan-mapped
+netlist's area, and the outline is then resized by the same rule.
+
+The halos (2 um around every macro) cover about 6,350 um2, so the area left for
+cells is 53,260 - 21,019 - 6,350 = 25,890 um2 for about 12,000 um2 of cells, a
+local cell density near 46%.
+
+Regions
+~~~~~~~
+
+The die is partitioned by data flow, as in placement by recursive partitioning
+("GGADS - Ein bibliotheksunabhängiges Layoutsynthesesystem für
+benutzerdefinierbare Gate-Array-Master-Strukturen", section 3.1.5), and each
+wide bus gets the layers of its direction (same document, section 3.4.2). The
+region widths follow the macro widths. The macros' pins are on their left edge
+(on M4), so R0 faces them west and MY faces them east.
+
+West, about 110 um, the node cache
+   The 8 data macros stand in four columns of two, way 0 above way 1 (R0 above
+   MX), so the read pins of both ways of one 128-bit slice meet at the row
+   boundary, where the way select sits. The columns form two back-to-back
+   pairs whose pins face three channels. The two tag macros sit in the middle
+   channel, the widest, at the row boundary. The 512-bit response register lies
+   along the west edge, and node data from the inner columns crosses the outer
+   ones on M6.
+
+Centre, about 90 um
+   The L1 port lies in a band along the north edge, where fill data leaves for
+   both caches and the stack. Below it the two 64x256 macros stand side by
+   side, back to back. Along the south edge the four instance data macros stand
+   in two back-to-back pairs with the instance tag macro in their middle
+   channel. The in-flight table, the command decode and the stack logic fill
+   the channels between them.
+
+East, about 80 um, the transform
+   The broadcast register sits at the centre of the slice region, the slices
+   stand around it in two columns, and the east output register lies along the
+   east edge. The register port and scan pins are in the south-east corner.
+
+Pass-through corridor
+   The bus enters and leaves in the same x range, a corridor about 40 um wide
+   along the west side of the transform region, on M5 and M7. The first stage
+   is placed in the cell rows at the north edge and the second at the south
+   edge. The macro columns are not used for the bus. Over one 16.72 um column,
+   M5 and M7 offer 348 + 261 = 609 tracks for 528 bits before the macros' M5
+   supply straps, and the strips above and below stacked macros are only a few
+   microns high.
+
+Width budget of the macro rows (channel widths are measured from macro edge to
+macro edge and include the 2 um halos):
+
+====================================  ===================================  ==========
+row                                   parts                                width (um)
+====================================  ===================================  ==========
+node data (west)                      4 x 16.72 + 2 x 4 back to back       74.9
+                                      + channels 10 (west edge),
+                                      15.1 (middle, with the tags),        35.1
+                                      10 (east)
+                                      total                                110.0
+64x256 pair (centre)                  2 x 33.25 + 4 back to back           70.5
+                                      + 2 outer channels of 10             20.0
+                                      total                                90.5
+instance data (centre, south)         4 x 16.72 + 2 x 4                    74.9
+                                      + middle channel with the tag        15.1
+                                      total                                90.0
+====================================  ===================================  ==========
+
+The node cache's middle channel holds the two tag macros (8.36 um plus two
+halos, 12.4 um) and leaves 2.7 um beside them, so the way select of the two
+inner columns is placed just above and below the tag macros. The instance row
+fills the centre's 90 um only because its outer pin channels are shared with
+the node cache's east channel and with the corridor. The first floorplan on
+the real netlist must confirm both.
+
+Vertically, a node data column is 2 x 84 um plus halos (2 above, 4 between,
+2 below), 176 um of the 188.4 um core height, which leaves 12.4 um. The centre
+stacks the 64x256 pair (46.8 um) and the instance row (84 um) with their halos,
+138.8 um, and leaves about 49.6 um for the L1 band and the channel between
+them.
+
+The corridor's 40 um offer 833 M5 tracks (48 nm pitch) and 625 M7 tracks
+(64 nm pitch), 1,458 in all, so the 528 bits take 36% of them, about a third.
+Each stage of 528 flops (about 192 um2 with scan) fills a band about 5 um high
+across the corridor.
+
+Macro rules
+~~~~~~~~~~~
+
+Every macro faces its pins to a channel at least 10 um wide, is placed only in
+R0, MX, MY or R180, and has a 2 um halo.
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid has M1 and M2 rails and its main straps on M8 and M9. M5 straps over
+each macro join the macro's M4 supply pins. Signals route on M2 to M7. The
+static IR drop limit is 3% of the supply on each rail. With about 88 mW in the
+macros (estimate) and a cell power still to be measured, the M8 and M9 pitch is
+set from the first power figure.
+
+
+Size
+----
+
+======================  =========  =================
+part                    cells      note
+======================  =========  =================
+FMA slices (6)          54,000     9,000 per slice
+caches and stack        18,000
+rest                    8,000
+total                   80,000
+======================  =========  =================
+
+These are estimates. At N slices the count is about 26,000 + 9,000 N, so the
+accepted range runs from 53,000 (N = 3) to 107,000 (N = 9) cells. The cells are
+counted at the first synthesis, and ``SLICES`` is set within 3 to 9 to come
+nearest 80,000 placed cells. About 17,000 of the cells are flops, which as scan
+flops add about 1,240 um2, and the tree and ICGs about 200 um2. Both are in the
+11,500 um2 and 500 um2 of the outline.
