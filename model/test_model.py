@@ -6,8 +6,6 @@ import os
 import struct
 import subprocess
 import sys
-
-sys.dont_write_bytecode = True
 import tempfile
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -15,6 +13,8 @@ sys.path.insert(0, HERE)
 
 import fp32  # noqa: E402
 import tlas_model as tm  # noqa: E402
+
+sys.dont_write_bytecode = True
 from transform import object_record, pack_instance, pack_ray  # noqa: E402
 
 results = {"passed": 0, "failed": 0}
