@@ -272,7 +272,8 @@ writes its 256-bit world part into the world-ray save at the ray ID, makes the
 entry active with an empty stack and no spilled blocks, and counts it in
 RAYS_IN. A ray record for an ID that is already active is a protocol
 violation. It is accepted, overwrites the saved ray, resets that ray's stack,
-and increments ERRORS.
+and increments ERRORS. The count of that ray's unacknowledged spills is kept,
+so a later RETIRE still waits for them.
 
 Commands are decoded as they are accepted:
 
@@ -282,6 +283,7 @@ command      condition at acceptance                     outcome
 INSTANCE     ray active, no INSTANCE of it unanswered    instance lookup, then SENT or CULLED
 INSTANCE     an INSTANCE of the ray is unanswered        ERROR, counted in ERRORS
 RETIRE       ray active                                  RETIRED once the retire condition holds
+any          a RETIRE of the ray is waiting              ERROR after RETIRED, counted in ERRORS
 any          ray not active                              ERROR, counted in ERRORS
 ===========  ==========================================  ==========================================
 
