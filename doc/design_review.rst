@@ -1,0 +1,209 @@
+Trapani-TLAS design review
+==========================
+
+The architecture was reviewed against the requirements before any RTL was
+written, by working concrete cases through it and recomputing its budgets.
+Every fault that a case could show is a row below. R1 to R11 came from the
+review of the architecture. S1 to S6 came from a second review of the protocol
+rules, and their fixes are part of the specification and the interface
+document. The last column names the run that covers each row. No run has been
+made yet, so every row is planned, and nothing here is verified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The stall rises in the cycle after a macro read while the next request
+       waits at the macro's inputs. The macro is not held, so it reads that
+       request's set, and the first lookup is compared with the wrong tags
+       (false miss or wrong node). With ``ce_in`` low it reads unknown data
+       instead. The world-ray, instance and PUSH reads fail the same way.
+     - high
+     - Each macro wrapper gates the macro clock with not-stall, so a stalled
+       cycle gives the macro no edge and its read data stays.
+     - stall_onset (stall raised after every kind of macro read, checked bit
+       for bit) and workload: planned
+   * - R2
+     - The kit's macro models OR each write into the old word and start
+       unknown, and ``fakeram7_64x256`` has no model. A fill that replaces a
+       valid way stores the OR of two lines.
+     - high
+     - The project's own overwrite models of all three macros are used in
+       every RTL and netlist simulation.
+     - caches (both node ways evicted, direct-mapped instance records
+       replaced, checked bit for bit): planned
+   * - R3
+     - The world-ray save had one port and three accesses per instance hit (an
+       INSTANCE read, a resume read and a tmax write), over 100% at 6 slices.
+       At 9 slices the shared command channel left no room for PUSH and POP.
+     - high
+     - No resume and no tmax write-back. The save is written once per ray and
+       read once per INSTANCE, at most 67% at 6 slices. Stack operations have
+       their own channel.
+     - workload with one instance hit per ray, FIGURE slice_cycles_per_ray at
+       most 18: planned
+   * - R4
+     - A ray retires while its spill of block 0 is still at L1. A new ray with
+       the same ID spills and refills block 0, and whichever write lands last,
+       it can read the old ray's pointers.
+     - medium
+     - RETIRED is sent only after every spill of the ray is acknowledged.
+     - stack (retire with a spill held at L1, ID reused with a deep stack) and
+       the protocol model: planned
+   * - R5
+     - In reset both credit counters are zero, so the stall is high and every
+       gated stage misses the synchronous reset. A random power-up valid at the
+       east port then sends an invented record with the first credit.
+     - high
+     - Reset forces every clock-gate and register enable on, and every valid
+       and ready is low in reset.
+     - reset_core (reset with credits withheld), gate-level runs from random
+       and all-ones starts, four-state simulation with no unknown control
+       output after reset: planned
+   * - R6
+     - After a core reset alone, a partner that was not reset never returns
+       the credits the reset cleared, so the stall never falls. A fill
+       outstanding at the reset answers on a reused tag. Partners released a
+       cycle apart lose a credit pulse.
+     - high
+     - ``blas_link_up`` and ``l1_link_up`` are low in reset. The partner sends
+       nothing while its link is low, discards responses to older requests,
+       and returns its full credits when it rises.
+     - reset_core (L1 requests outstanding, credits held, partner released one
+       cycle early and one cycle late): planned
+   * - R7
+     - A fill reaches the response buffer, a stall delays its install, and an
+       invalidate arrives. The fill is no longer outstanding at L1, so it
+       installs its line after the invalidate.
+     - medium
+     - Every fill not yet installed, at L1 or in the response buffer, does not
+       install after an invalidate.
+     - caches and the protocol model: planned
+   * - R8
+     - The core raises its acknowledge in the cycle that ``rst_n`` asserts.
+       reg_clk catches the 0.68 ns pulse about once in six, and ``reg_ack``
+       rises inside the core reset.
+     - low
+     - The core reset is synchronized into reg_clk and holds ``reg_ack`` low.
+       A cut access may take effect once or twice, and every write is
+       idempotent.
+     - reset_core and reset_both (core reset in each cycle of a register
+       transfer): planned
+   * - R9
+     - A third of the width (90.7 um) gave the node cache less than the 95 um
+       that four macro columns and their channels need. A 45 um centre held
+       8,251 um2 against 9,081 um2 of macros.
+     - medium
+     - Region widths follow the macro widths, about 110, 90 and 80 um, on an
+       outline sized from the scan-mapped netlist.
+     - first floorplan, with the check of macro legality, channel widths and
+       utilization: planned
+   * - R10
+     - Over one 16.7 um macro column, M5 and M7 offer 609 tracks for the 528
+       bus bits before the macros' M5 straps, and the 3 um strips above and
+       below stacked macros cannot hold 192 um2 of stage flops.
+     - medium
+     - The bus runs in a corridor about 40 um wide on the west side of the
+       transform, with its stages in ordinary rows.
+     - global route congestion map over the corridor, and passthrough
+       (latency exactly 2 cycles): planned
+   * - R11
+     - The cell area left out scan (about 1,240 um2 for 17,000 flops) and the
+       tree and ICGs (about 200 um2), so a 272 x 182 um outline would reach
+       about 65% after the tree.
+     - low
+     - The outline is sized from the scan-mapped netlist plus an allowance,
+       near 280 x 187 um.
+     - first synthesis, recording cells and area with scan: planned
+   * - S1
+     - A ray's second lookup hits while its first is parked on a miss.
+       Answering the hit first breaks the per-ray order, and holding it behind
+       the miss breaks the 5-cycle bound.
+     - medium
+     - At most one node lookup per ray is unanswered. A second is a violation,
+       answered in any order and counted in ERRORS.
+     - caches (a second lookup of a ray behind its miss, both answered,
+       ERRORS checked): planned
+   * - S2
+     - CONTROL is written while the stall is high. If the invalidate request
+       is held or pulsed with the pipeline, the held cache never applies it,
+       and a lookup after the acknowledgement hits a stale line.
+     - medium
+     - A pending bit per cache, not held by the stall, cleared in the
+       unstalled cycle that applies it. The write is acknowledged once the bit
+       is set.
+     - caches (invalidate written under a long stall, then lookups of old
+       lines): planned
+   * - S3
+     - If the stack's in-flight count starts at the PUSH or POP, two spills
+       still waiting at the L1 port raise the stall, which then keeps their
+       own requests from transferring. The count never falls.
+     - high
+     - The count runs from the request's transfer at the L1 port to the
+       response's arrival in the buffer, and neither the count nor the buffer
+       is held by the stall.
+     - stack (spills back to back with L1 credits scarce): planned
+   * - S4
+     - L1 accepts a spill before a core reset and performs it after. A new ray
+       with the same ID spills the same block first, and the old write then
+       overwrites it.
+     - high
+     - Before it returns any credit on a new link, L1 performs or drops every
+       write accepted before ``l1_link_up`` fell.
+     - reset_core (spill held at L1 across the reset, ID reused with a deep
+       stack): planned
+   * - S5
+     - After a core reset alone, the traversal unit still waits for responses
+       that the reset discarded, and waits for ever.
+     - high
+     - ``trv_link_up``, low in reset. When it falls the traversal unit drops
+       every outstanding request and ray ID, and after it rises it sends its
+       rays again.
+     - reset_core: planned
+   * - S6
+     - A ray ID is reused while the BLAS stage still holds the previous ray's
+       closest hit for it. The new ray is culled against the old distance and
+       loses real hits.
+     - medium
+     - RETIRE is sent only once the BLAS stage has finished every record of
+       the ray and cleared its closest hit. This binds the traversal unit and
+       BLAS, and the block cannot see it.
+     - workload (the bench's traversal and BLAS models keep the rule, and the
+       BLAS model flags a record whose ID still holds a closest hit): planned
+
+Three budget notes from the review are also in the specification. The L1
+port's 370 ps budget leaves about 15 ps over a die-wide stall tree, so the port
+gates use local copies of the stall flags. The way select after a derated
+macro read closes at RVT only in a cycle of its own. Hold at FF on the macro
+inputs needs about one delay cell per pin.
+
+
+Planned runs
+------------
+
+=====================================  =====================================================  ========
+run                                    what it shows                                          status
+=====================================  =====================================================  ========
+workload                               sustained rays under a fixed pseudo-random stall,      planned
+                                       18/N cycles per ray, no ray lost or duplicated,
+                                       activity for power
+caches                                 evictions, fills, joins, invalidates, second lookups   planned
+stall_onset                            stall raised in the cycle after every macro read       planned
+stack                                  PUSH and POP around spills and refills, overflow,      planned
+                                       RETIRE with spills in flight
+reset_core                             core reset alone in mid-traffic, links, credits,       planned
+                                       register transfer cut in each cycle
+reset_reg                              register-port reset alone in each cycle of a transfer  planned
+reset_both                             both resets at their minimum lengths, random start     planned
+registers                              register map, W1C, idempotent writes, counters         planned
+passthrough                            latency exactly 2 cycles through stalls and resets     planned
+first synthesis                        cells and area with scan                               planned
+first floorplan                        macro legality, channels, utilization                  planned
+global route congestion map            overflow over the pass-through corridor                planned
+=====================================  =====================================================  ========
