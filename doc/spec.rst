@@ -314,8 +314,8 @@ Node cache
 The node cache holds 2 ways of 256 sets of 64-byte top-level nodes. The node
 index I selects set I[7:0] and carries tag I[31:8] (24 bits). Each way keeps
 its 512-bit line in four 256x128 data macros, and its tags in one 256x32
-macro. Both ways are read on every lookup and both tags are compared in the
-same cycle. The valid bits and one LRU bit per set are flip-flops, so an
+macro. The tags of both ways are read first and compared in the next cycle,
+while the data macros of both ways are read. The valid bits and one LRU bit per set are flip-flops, so an
 invalidate clears them in one cycle.
 
 A fill installs into an invalid way (way 0 first), or else into the least
@@ -328,10 +328,12 @@ pipeline of a hit is:
 =========  ===========================================================
 cycle      step
 =========  ===========================================================
-t          request accepted at the west port, set address registered
-t+1        tag and data macros read (access at the end of the cycle)
-t+2        read data at the macro outputs, tag compare, hit registered
-t+3        way select, response register loaded at the west edge
+t          request accepted at the west port, index registered
+t+1        both tag macros accessed (at the end of the cycle)
+t+2        tags at the macro outputs, compare, hit and way registered, all
+           eight data macros accessed
+t+3        data at the macro outputs, way select, response register loaded
+           at the west edge
 t+4        ``trv_node_rsp_valid`` high with the node
 =========  ===========================================================
 
@@ -342,8 +344,8 @@ fill data in the order they were parked, and are not replayed through the tag
 lookup, so a line evicted before its requesters are answered cannot starve
 them. A fill write and each answer from a fill take one lookup slot, and in
 that cycle ``trv_node_req_ready`` is low. This keeps every accepted hit within
-its 4 cycles. ``trv_node_req_ready`` is also low while the miss queue cannot
-take another entry.
+its 4 cycles. ``trv_node_req_ready`` is also low while the miss queue (8
+entries in each cache) could not take every lookup still in the pipeline.
 
 At most one node lookup of a ray may be unanswered. This keeps a hit of a ray
 from overtaking a parked miss of the same ray, which would break the order rule
@@ -475,8 +477,10 @@ client consumes one with ``rsp_ready``. Every client handshake happens only in
 a cycle with the stall low.
 
 Each request (read or write) takes one credit and one of four tags. The credit
-counter is 3 bits, resets to 0, and counts up on every cycle with
-``l1_req_credit`` high. The partner returns at most 4 credits in all. A tag is
+counter is 3 bits, resets to 0, and counts up once for every cycle with
+``l1_req_credit`` high. The credit and response inputs are registered at the
+pins, so a pulse is counted, and a response reaches the buffer, one cycle
+after it arrives. The partner returns at most 4 credits in all. A tag is
 free again when its response has been consumed from the response buffer. The
 buffer holds one 512-bit line for each tag, so it never overflows, and it keeps
 filling while the stall is high. Reads have all 64 byte enables set. A write
@@ -488,7 +492,8 @@ BLAS port
 
 The east output register sends one object-space record per cycle at most. The
 credit counter is 4 bits and resets to 0. Each cycle with ``blas_ray_credit``
-high adds one credit and each record sent takes one. The partner returns at
+high adds one credit, one cycle later because the pin is registered, and each
+record sent takes one. The partner returns at
 most 8 credits in all, its buffer depth. The counter is not held by the stall.
 
 
@@ -496,8 +501,7 @@ Stall
 -----
 
 ``stall`` is the OR of three flip-flops. Each is loaded in every cycle (never
-held) with a flag for the next cycle, computed from registered state and the
-credit inputs:
+held) with a flag for the next cycle, computed from registered state:
 
 ==========  ==========================================================
 flop        set for the next cycle when
@@ -579,10 +583,12 @@ handshake is open, so their paths are a qualified crossing with a
 ``set_max_delay`` of 0.680 ns. The core reset is synchronized into ``reg_clk``
 and holds ``reg_ack`` low while the core is in reset.
 
-Note that an access cut by a core reset can be performed again after the reset.
-The register side must then keep an acknowledge from that repeated access from
-being taken for the host's next access: the core must have seen the request
-low between the two.
+Note that an access cut by a core reset can be performed again after the reset,
+and that repeated access can raise a short acknowledge after the host has
+already moved on. To keep it from being taken for the next access, the register
+side starts a new access only after its request level has been low for a
+reg_clk cycle and the core's acknowledge is seen low. The host does not need to
+do anything for this.
 
 Register map
 ~~~~~~~~~~~~
@@ -737,18 +743,24 @@ synchronizer depths of both clocks.
 For ``rst_n``:
 
 * The assertion reaches the synchronous reset inputs asynchronously, so the
-  first clk edge after it may reset only part of the logic. The second edge
-  resets every control register, with every enable forced on. This needs 2 clk
-  cycles.
-* The register side must see the core reset, to hold ``reg_ack`` low. It
-  samples the core's reset level through a two-flop synchronizer in reg_clk. A
-  level is certain to be captured by a reg_clk edge outside that flop's
-  setup and hold window only if it lasts one reg_clk period plus the window,
-  about 4.0 ns + 0.1 ns. The release through the core's own synchronizer
-  stretches the level by at least one more clk cycle, which is not counted.
-  This needs 4.1 / 0.680 = 6.03, so 7 clk cycles.
-* 8 clk cycles (5.44 ns) leave 1.34 ns over the 4.1 ns, a third of a reg_clk
-  period, for clock tolerance and metastability resolution.
+  first clk edge after it may reset only part of the logic, and it may miss a
+  clock gate whose latch had already closed. The second edge resets every
+  control register with every enable forced on. The core's request
+  synchronizer and acknowledge level of the register crossing are cleared at
+  the same edge. This needs 2 clk cycles.
+* The register side takes the core reset through its own reset synchronizer in
+  reg_clk. It asserts asynchronously and holds ``reg_ack`` low from the
+  assertion on, so it sets no minimum. It releases 2 reg_clk edges after
+  ``rst_n`` rises, after the core has left reset.
+* The links are registered and fall at the first or second edge, so a partner
+  sees them low for at least the reset length less one cycle, plus the release.
+* A register side that sampled the core reset as a level, through a two-flop
+  synchronizer, would need the level to last one reg_clk period plus the
+  flop's sampling window, about 4.0 + 0.1 ns, that is 4.1 / 0.680 = 6.03, so 7
+  clk cycles.
+* 8 clk cycles (5.44 ns) cover both cases. They leave 6 cycles over the core's
+  own need, and 1.34 ns (a third of a reg_clk period) over the level case, so
+  the limit does not depend on how the crossing takes in the reset.
 
 For ``reg_rst_n``:
 
@@ -781,13 +793,15 @@ edge resolves late). With ``test_mode`` = 1 it begins at the first edge.
   nothing while ``trv_link_up`` is low and nothing inside the block is pending.
 * The three links rise in cycle r + 1. The partners may return credits from
   that cycle on.
+* Both credit inputs are registered at the pins, so a credit pulse in cycle c
+  is counted at the end of cycle c + 1 and can lower the stall from c + 2.
 * From cycle r + 1 the stall is high until both credit counters are nonzero.
-  It falls in the cycle after the one in which the later partner's first
-  credit arrives, at the earliest in cycle r + 2. That is the first cycle in
-  which any port can transfer. STALL_CYCLES counts these cycles.
+  It falls in the second cycle after the later partner's first credit pulse,
+  at the earliest in cycle r + 3. That is the first cycle in which any port can
+  transfer. STALL_CYCLES counts the cycles from r + 1 until then.
 * ``reg_ack`` stays low until the register side sees the core reset released,
-  2 or 3 reg_clk edges after cycle r begins. An access open across the core
-  reset is then performed and acknowledged.
+  2 reg_clk edges after ``rst_n`` rises (3 if the first resolves late). An
+  access open across the core reset is then performed and acknowledged.
 
 After a reset of the register port alone, the register side leaves reset at
 the second reg_clk edge after ``reg_rst_n`` rises (the third if the first
@@ -972,9 +986,11 @@ stage                              cycles    budget
 =================================  ========  =================================================
 macro read (node, instance, save,  1         218 ps at typical, 240 ps with a 10% derate
 stack)                                       (estimate), about 310 ps left for the next logic
-node tag compare                   1         after the read, in its own cycle
-node way select to the west edge   1         512-bit 2:1 select and the route to the response
-                                             register, closes at RVT only in a cycle of its own
+node tag compare                   1         after the tag read, in its own cycle
+node way select to the west edge   1         data read (240 ps) then the 512-bit 2:1 select
+                                             and the route to the response register, about
+                                             310 ps, which closes at RVT only because the
+                                             compare has its own cycle
 node hit, accept to response       4         bound 5, one cycle of margin
 FMA                                4 to 5    L at most 6
 stall to its loads                 1         three flops at the die centre reach about 500 ICG
