@@ -106,9 +106,10 @@ r             links still low. The stall is low (its flops reset to 0) and readi
               sends nothing while ``trv_link_up`` is low.
 r + 1         all three links high. The stall is high because both credit counters
               are zero. Partners may return credits from this cycle on.
-u             the cycle after the one in which the later of the two partners'
-              first credits arrives (at the earliest r + 2). The stall is low and
-              the west ports accept their first transfer.
+u             the second cycle after the later of the two partners' first credit
+              pulses (at the earliest r + 3), because the credit pins are
+              registered. The stall is low and the west ports accept their first
+              transfer.
 ============  ======================================================================
 
 Every cycle from r + 1 to u - 1 is counted in STALL_CYCLES.
@@ -123,15 +124,16 @@ reset that ended            first access
                             next edge it samples ``reg_req``. It starts the access once it
                             also sees the core's acknowledge level idle.
 ``rst_n``                   ``reg_ack`` stays low until the register side sees the core reset
-                            released, 2 or 3 reg_clk edges after cycle r begins. An access
+                            released, 2 or 3 reg_clk edges after ``rst_n`` rises. An access
                             that was open across the reset, or that starts now, is then
                             performed and acknowledged.
 both                        Both conditions above.
 ==========================  ==================================================================
 
 While the core is out of reset, ``reg_ack`` rises within 8 reg_clk cycles of
-the first edge that samples ``reg_req`` high, and falls within 8 reg_clk
-cycles of the first edge that samples ``reg_req`` low.
+the first edge that samples ``reg_req`` high, also when the access follows the
+previous one at once, and falls within 8 reg_clk cycles of the first edge that
+samples ``reg_req`` low.
 
 
 Ray in (west)
@@ -297,13 +299,14 @@ port                    dir  width  meaning
 ======================  ===  =====  ================================================
 ``blas_ray_valid``      out  1      a record, one cycle each
 ``blas_ray_data``       out  360    object-space record
-``blas_ray_credit``     in   1      one credit for each cycle it is high
+``blas_ray_credit``     in   1      one credit for each cycle it is high, counted
+                                    one cycle later
 ``blas_link_up``        out  1      see clocks, resets and links
 ======================  ===  =====  ================================================
 
-The block holds a credit counter that resets to 0. It adds one in every cycle
-with ``blas_ray_credit`` high, stalled or not, and takes one for every record
-sent. A record is sent only while the counter is nonzero, at most one per
+The block holds a credit counter that resets to 0. It adds one for every cycle
+with ``blas_ray_credit`` high, stalled or not, one cycle after the pulse
+because the pin is registered, and takes one for every record sent. A record is sent only while the counter is nonzero, at most one per
 cycle, and only in an unstalled cycle. The partner may return at most 8 credits
 in all, its buffer depth. Records come in the order of transform completion,
 which for different rays need not be the order of their INSTANCE commands.
@@ -328,8 +331,9 @@ port                        dir  width  meaning
 ``l1_rsp_data``             in   512    read data, ignored for a write acknowledgement
 ==========================  ===  =====  ================================================
 
-The credit counter resets to 0, adds one in every cycle with ``l1_req_credit``
-high, stalled or not, and takes one for each request. The partner returns at
+The credit counter resets to 0, adds one for every cycle with
+``l1_req_credit`` high, stalled or not, one cycle after the pulse, and takes
+one for each request. The partner returns at
 most 4 credits in all. A request is sent only while the counter is nonzero, at
 most one per cycle, in an unstalled cycle, with a tag that is free.
 
@@ -337,7 +341,9 @@ A tag is busy from its request until its response has been consumed from the
 response buffer. The partner sends one response for each request, with its
 tag, at the earliest in the cycle after the request and in any order. A write
 is acknowledged by a response with its tag. The block takes every response,
-stalled or not, into the response buffer, which has a line for each tag.
+stalled or not, into the response buffer, which has a line for each tag. The
+response pins are registered, so a response reaches the buffer one cycle after
+it arrives, and a response for a tag that is not waiting is ignored.
 
 Request kinds:
 
@@ -400,9 +406,10 @@ host runs a four-phase handshake:
 Keep ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable from the rise of
 ``reg_req`` until ``reg_ack`` has fallen. The block holds ``reg_rdata`` stable
 while ``reg_ack`` is high. ``reg_ack`` rises only while ``reg_req`` is high,
-and only after the access presented with it has been performed. When
-``reg_ack`` and ``reg_req`` are both low the port is idle, and the next access
-is performed with its own address and data.
+and only after the access presented with it has been performed. Once
+``reg_ack`` has fallen you may raise ``reg_req`` for the next access at once.
+The block starts it when its core side is idle and performs it with its own
+address and data.
 
 A read returns the register's value in the core cycle in which the access is
 performed. Counters keep counting while they are read. A write to CONTROL is
