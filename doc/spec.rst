@@ -44,7 +44,8 @@ slices. tmin, the BLAS root, the instance ID, the ray ID and the flags follow
 the ray in an in-order side queue. The response to INSTANCE is sent once the
 object-space record has left east.
 
-The saved world ray never changes while the ray is in the block. The BLAS stage
+In normal operation the saved world ray never changes while the ray is in the
+block. The BLAS stage
 keeps each ray's closest hit and culls against the smaller of that hit and the
 record's tmax, so no tmax update returns to this block.
 
@@ -315,8 +316,8 @@ The node cache holds 2 ways of 256 sets of 64-byte top-level nodes. The node
 index I selects set I[7:0] and carries tag I[31:8] (24 bits). Each way keeps
 its 512-bit line in four 256x128 data macros, and its tags in one 256x32
 macro. The tags of both ways are read first and compared in the next cycle,
-while the data macros of both ways are read. The valid bits and one LRU bit per set are flip-flops, so an
-invalidate clears them in one cycle.
+while the data macros of both ways are read. The valid bits and one LRU bit
+per set are flip-flops, so an invalidate clears them in one cycle.
 
 A fill installs into an invalid way (way 0 first), or else into the least
 recently used way. A hit or an install makes its way the most recently used.
@@ -430,9 +431,9 @@ The stack counts its L1 operations in flight. An operation is counted from the
 cycle in which its request transfers at the L1 port until its response arrives
 in the response buffer. The limit is 2. The count is not held by the stall,
 so a response that arrives during a stall lowers it and can end the stall.
-Counting from the transfer rather than from the PUSH or POP matters: a spill
-counted from its PUSH would raise the stall while its own request still waited
-at the L1 port, and the stall would then block that request for ever.
+The count starts at the transfer and not at the PUSH or POP. A spill counted
+from its PUSH would raise the stall while its own request still waited at the
+L1 port, and the stall would then block that request for ever.
 
 
 Transform and FMA slices
@@ -443,7 +444,8 @@ cycles. Cycles 0 to 5 issue the first operation of the six chains (origin x,
 y, z and direction x, y, z), cycles 6 to 11 the second and cycles 12 to 17 the
 third. The second operation of a chain issued in cycle j needs the result of
 the first, issued in cycle j - 6, so the FMA latency L must be at most 6
-cycles. The FMA is planned in 4 to 5 stages.
+cycles. The FMA was planned in 4 to 5 stages and is built with L = 6, the
+most the frame allows, so a chain never waits but has no cycle to spare.
 
 A slice loads its operand registers (384-bit matrix plus 224-bit ray operand,
 608 bits) from the broadcast bus once per ray, behind a clock gate. With N
@@ -493,8 +495,8 @@ BLAS port
 The east output register sends one object-space record per cycle at most. The
 credit counter is 4 bits and resets to 0. Each cycle with ``blas_ray_credit``
 high adds one credit, one cycle later because the pin is registered, and each
-record sent takes one. The partner returns at
-most 8 credits in all, its buffer depth. The counter is not held by the stall.
+record sent takes one. The partner returns at most 8 credits in all, its
+buffer depth. The counter is not held by the stall.
 
 
 Stall
@@ -556,14 +558,16 @@ requests from joining those fills. The cache applies the pending bit in the
 first unstalled cycle after it is set. A lookup accepted in that cycle is made
 after the invalidate.
 
-Guarantee: a node lookup accepted after the write's acknowledgement is seen at
+A node lookup accepted after the write's acknowledgement is seen at
 ``reg_ack`` never hits a line installed before the invalidate. A lookup
 accepted before that may be answered with the old line. The same holds for
 INSTANCE and the instance cache.
 
 Because the pending bits are not held, an invalidate written during a long
-stall is kept until the first unstalled cycle. A bit that the stall held would
-be lost if it were cleared by a one-cycle pulse that the held cache never saw.
+stall is kept until the first unstalled cycle. An invalidate carried as a
+one-cycle pulse, or in a register that the stall holds, could be dropped while
+the cache is held, and a lookup after the acknowledgement could then hit a
+stale line.
 
 
 Register port
@@ -625,9 +629,8 @@ addr   name            access    reset       meaning
 Bits 31:10 of the HI registers read 0 and ignore writes. Other addresses read 0
 and ignore writes. Counters are 32 bits, wrap, and are reset by the core reset.
 STATUS bit 1 is set whenever ERRORS counts. If a STATUS bit is set and cleared
-in the same cycle, it stays set. Every register write is idempotent,
-so an access cut by a core reset may take effect once or twice with the same
-result.
+in the same cycle, it stays set. Every register write is idempotent, so an
+access cut by a core reset may take effect once or twice with the same result.
 
 
 Pass-through
@@ -665,8 +668,8 @@ bypassed by the reset pin when ``test_mode`` is 1.
 Protocol rules
 --------------
 
-These rules bind the traversal unit and the two partners. The block counts the
-violations it can see in ERRORS.
+These rules bind the traversal unit, the two partners and the block's own
+stack. The block counts the violations it can see in ERRORS.
 
 * A ray is sent once per ray ID between RETIREs.
 * At most one node lookup of a ray is unanswered.
@@ -680,8 +683,8 @@ violations it can see in ERRORS.
   a reused ray ID could inherit the previous ray's closest hit in the BLAS
   stage. The block cannot see this condition, so it binds the traversal unit
   and BLAS between themselves.
-* A refill of block b is issued only after the spill of block b is
-  acknowledged, and spill depth is at most 8 blocks.
+* The block issues a refill of block b only after the spill of block b is
+  acknowledged, and a ray spills at most 8 blocks.
 * The node response channel has no ready, and the traversal unit always
   accepts.
 
@@ -721,10 +724,12 @@ contents are not. Both clocks must run while either reset is asserted. With
 ==========================  =============================================================
 reset                       effect
 ==========================  =============================================================
-``rst_n`` alone             clears the in-flight table, the stacks' state, both caches'
-                            valid bits, the miss queues, the credit counters (to 0), the
-                            counters and the core-side registers (bases to 0). All three
-                            links fall and ``reg_ack`` is held low.
+``rst_n`` alone             clears the in-flight table, the stacks' state and their L1
+                            operations in flight, both caches' valid bits, the miss
+                            queues, the L1 tags and response buffer, the credit counters
+                            (to 0), the counters and the core-side registers (bases to 0).
+                            All three links fall and ``reg_ack`` is held low. The
+                            pass-through bus is not reset.
 ``reg_rst_n`` alone         aborts the register access in progress. Core state is
                             unchanged.
 both                        both effects. Each reset must meet its own minimum length.
@@ -992,7 +997,7 @@ node way select to the west edge   1         data read (240 ps) then the 512-bit
                                              310 ps, which closes at RVT only because the
                                              compare has its own cycle
 node hit, accept to response       4         bound 5, one cycle of margin
-FMA                                4 to 5    L at most 6
+FMA                                6         L at most 6, built with 6
 stall to its loads                 1         three flops at the die centre reach about 500 ICG
                                              enables and the 17 macro clock gates
 stall at the L1 port               1         290 ps left inside the 370 ps budget, of which a
