@@ -992,10 +992,10 @@ stage                              cycles    budget
 macro read (node, instance, save,  1         218 ps at typical, 240 ps with a 10% derate
 stack)                                       (estimate), about 310 ps left for the next logic
 node tag compare                   1         after the tag read, in its own cycle
-node way select to the west edge   1         data read (240 ps) then the 512-bit 2:1 select
-                                             and the route to the response register, about
-                                             310 ps, which closes at RVT only because the
-                                             compare has its own cycle
+node way select to the west edge   1         data read (240 ps, estimate), then the 2:1 select
+                                             of 512 bits and the route to the response
+                                             register in about 310 ps, which closes at RVT
+                                             only because the compare has its own cycle
 node hit, accept to response       4         bound 5, one cycle of margin
 FMA                                6         L at most 6, built with 6
 stall to its loads                 1         three flops at the die centre reach about 500 ICG
