@@ -1,0 +1,134 @@
+# Synthesis of tlas
+
+# Run from the project root
+cd [file normalize [file join [file dirname [info script]] ..]]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+set top [setting SYNTH_TOP tlas]
+set slices [setting SLICES 6]
+set out [setting SYNTH_OUT build/tlas]
+set sdc [setting SYNTH_SDC constraints/tlas_func.sdc]
+file mkdir $out
+set_thread_count [setting THREADS 4]
+puts "synthesis: $top with SLICES=$slices into $out"
+
+# Read the slow corner, RVT first
+# The first library sets the units (ps, fF) and holds the clock gate that the
+# source names. Flops may still take LVT, whose SEQ library has the same scan
+# twins.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set libraries {}
+foreach vt {RVT LVT} {
+  lappend libraries \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+
+# Read the macros last, since their Liberty is in ns and pF
+set macros {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+foreach macro $macros {
+  lappend libraries $lib_dir/$macro.lib
+}
+read_liberty $libraries
+
+# Note the libraries for the equivalence check
+set list [open $out/synth_libs.txt w]
+puts $list [join $libraries \n]
+close $list
+
+# Read the layers and cells for the wire estimate
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+flow_source $platform/setRC.tcl
+
+# Keep to flops that have a scan twin
+# DFFHQN* becomes SDFH* pin for pin in the layout flow. DFFHQx4 has Q where its
+# twin has QN, and DFFLQx4 likewise, so both are barred. DFFASRHQNx1 stays for
+# the asynchronous reset synchronizers, which the chains leave out.
+set_dont_use {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+unset_dont_use ICGx1_ASAP7_75t_R
+
+# Read the design
+set parameters {}
+if {$top in {tlas tlas_transform}} {
+  lappend parameters -parameter SLICES=$slices
+}
+read_rtl -top $top {*}$parameters [lsort [glob rtl/*.sv]]
+
+# Keep every register of the source
+# The stall flags are duplicated on purpose, and the rtl check pairs
+# registers by name, so equal and constant registers must stay.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Gate register enables with the kit's clock gate
+set_clock_gating -cells ICGx1_ASAP7_75t_R
+
+# Read the functional constraints
+read_sdc -read_dir /opt/signoff $sdc
+
+# Build
+synthesize -stages $out/stages
+write_netlist $out/synth.v
+write_hints $out/hints
+write_register_record $out/synth_registers.tsv
+
+# Report
+report_results > $out/synth_results.txt
+report_cell_usage > $out/synth_cells.txt
+report_estimate -path_count 4 > $out/synth_estimate.txt
+report_checks -path_count 20 > $out/synth_paths.txt
+report_self_check > $out/synth_check.txt
+
+# Count cells by kind and threshold
+set counts [dict create]
+foreach kind {cells flops clock_gates macros logic RVT LVT SLVT} {
+  dict set counts $kind 0
+}
+set area 0.0
+foreach cell [get_cells *] {
+  set name [get_property $cell ref_name]
+  dict incr counts cells
+  if {[string match fakeram* $name]} {
+    dict incr counts macros
+    continue
+  }
+  set area [expr {$area + [get_property $cell area]}]
+  if {[string match ICG* $name]} {
+    dict incr counts clock_gates
+  } elseif {[string match DFF* $name]} {
+    dict incr counts flops
+  } else {
+    dict incr counts logic
+  }
+  switch -glob -- $name {
+    *_ASAP7_75t_SL { dict incr counts SLVT }
+    *_ASAP7_75t_L { dict incr counts LVT }
+    *_ASAP7_75t_R { dict incr counts RVT }
+  }
+}
+set standard [expr {[dict get $counts cells] - [dict get $counts macros]}]
+set report [open $out/synth_counts.txt w]
+puts $report "top $top"
+puts $report "slices $slices"
+dict for {kind count} $counts {
+  puts $report "$kind $count"
+}
+puts $report [format "standard_cell_area_um2 %.1f" $area]
+puts $report [format "slvt_share_pct %.2f" [expr {100.0 * [dict get $counts SLVT] / max(1, $standard)}]]
+puts $report [format "worst_slack_ps %.1f" [worst_slack -max]]
+close $report
+puts "synthesis: [dict get $counts cells] cells, [dict get $counts flops] flops, [dict get $counts clock_gates] clock gates, worst slack [format %.1f [worst_slack -max]] ps"
