@@ -224,6 +224,10 @@ module tlas_l1_port_tb;
 
     cycle++;
 
+    if (cycle > 2 && $isunknown({l1_req_valid, l1_link_up, client_req_ready, client_rsp_valid, arrive_valid, credit_next_zero, stack_next_limit})) begin
+      fail("control output unknown");
+    end
+
     // Check that nothing moves in stalled or reset cycles
     if ((stall || reset) && (l1_req_valid || (|client_req_ready) || (|client_rsp_valid))) begin
       fail("transfer signal high in a stalled or reset cycle");
