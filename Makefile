@@ -1,0 +1,109 @@
+# Trapani-TLAS build
+
+DESIGN := tlas
+BUILD ?= build/$(DESIGN)
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+VIEWS := $(BUILD)/views
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export BUILD_DIR := $(BUILD)
+export QT_QPA_PLATFORM := offscreen
+
+# Tool functions: synthesis, layout, equivalence and simulation
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+export FUNC_SDC ?= constraints/tlas_func.sdc
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place cts route eco gds picture views check-floorplan clean FORCE
+
+# Content stamps: a stamp is rewritten, and its date moves, only when the file's content changes
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+stamps = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
+# Stamps of stage results wait for the stage that makes them
+$(call stamps,$(BUILD)/synth.v): $(BUILD)/synth.v
+$(call stamps,$(BUILD)/1_floorplan.odb): $(BUILD)/1_floorplan.odb
+$(call stamps,$(BUILD)/2_place.odb): $(BUILD)/2_place.odb
+$(call stamps,$(BUILD)/3_cts.odb): $(BUILD)/3_cts.odb
+$(call stamps,$(BUILD)/4_route.odb): $(BUILD)/4_route.odb
+$(call stamps,$(BUILD)/5_eco.odb): $(BUILD)/5_eco.odb
+$(call stamps,$(BUILD)/5_eco.def): $(BUILD)/5_eco.odb
+
+synth: $(BUILD)/synth.v
+
+floorplan: $(BUILD)/1_floorplan.odb
+
+$(BUILD)/1_floorplan.odb $(BUILD)/1_floorplan.def &: $(call stamps,$(BUILD)/synth.v $(FUNC_SDC) $(FLOW_COMMON) \
+    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl)
+	@mkdir -p $(LOGS)
+	$(call layout,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
+
+place: $(BUILD)/2_place.odb $(BUILD)/place.png
+
+$(BUILD)/2_place.odb $(BUILD)/2_place.def $(BUILD)/scan_chains.txt &: $(call stamps,$(BUILD)/1_floorplan.odb $(FUNC_SDC) \
+    $(FLOW_COMMON) flow/place.tcl flow/scan.tcl)
+	@mkdir -p $(LOGS)
+	$(call layout,flow/place.tcl,$(LOGS)/2_place.log)
+
+$(BUILD)/place.png: $(BUILD)/2_place.def flow/picture.tcl
+	PICTURE_STAGE=2_place PICTURE_FILE=$@ openroad -no_splash -exit flow/picture.tcl > $(LOGS)/place_picture.log 2>&1
+
+cts: $(BUILD)/3_cts.odb
+
+$(BUILD)/3_cts.odb $(BUILD)/3_cts.def &: $(call stamps,$(BUILD)/2_place.odb $(FUNC_SDC) $(FLOW_COMMON) flow/cts.tcl)
+	@mkdir -p $(LOGS)
+	$(call layout,flow/cts.tcl,$(LOGS)/3_cts.log)
+
+route: $(BUILD)/4_route.odb
+
+$(BUILD)/4_route.odb $(BUILD)/4_route.def &: $(call stamps,$(BUILD)/3_cts.odb $(FUNC_SDC) $(FLOW_COMMON) flow/route.tcl)
+	@mkdir -p $(LOGS)
+	$(call layout,flow/route.tcl,$(LOGS)/4_route.log)
+
+eco: $(BUILD)/5_eco.odb
+
+$(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(call stamps,$(BUILD)/4_route.odb $(FUNC_SDC) $(FLOW_COMMON) flow/eco.tcl)
+	@mkdir -p $(LOGS)
+	$(call layout,flow/eco.tcl,$(LOGS)/5_eco.log)
+
+gds: $(BUILD)/$(DESIGN).gds
+
+$(BUILD)/$(DESIGN).gds: $(call stamps,$(BUILD)/5_eco.def flow/gds.py)
+	@mkdir -p $(LOGS)
+	klayout -zz -r flow/gds.py -rd def=$(BUILD)/5_eco.def -rd out=$@ -rd build=$(BUILD) > $(LOGS)/gds.log 2>&1
+
+picture: $(BUILD)/$(DESIGN).png
+
+$(BUILD)/$(DESIGN).png: $(call stamps,$(BUILD)/5_eco.def flow/picture.tcl)
+	@mkdir -p $(LOGS)
+	PICTURE_STAGE=5_eco PICTURE_FILE=$@ openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# Hand-off views: abstract, timing models at SS and FF, netlist, parasitics and constraints
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc &: \
+    $(call stamps,$(BUILD)/5_eco.odb $(FUNC_SDC) $(FLOW_COMMON) flow/views.tcl)
+	@mkdir -p $(LOGS) $(VIEWS)
+	$(call layout,flow/views.tcl,$(LOGS)/views.log)
+
+$(VIEWS)/$(DESIGN)_ss.lib: export VIEW_CORNER = SS
+$(VIEWS)/$(DESIGN)_ff.lib: export VIEW_CORNER = FF
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(call stamps,flow/timing_model.tcl)
+	$(call layout,flow/timing_model.tcl,$(LOGS)/timing_model_$*.log)
+
+# Floorplan and scan check on the saved layouts
+check-floorplan: $(BUILD)/1_floorplan.def $(BUILD)/2_place.def
+	python3 flow/check_floorplan.py --def $(BUILD)/1_floorplan.def --settings flow/floorplan.tcl flow/settings.tcl
+	python3 flow/check_floorplan.py --def $(BUILD)/2_place.def --settings flow/floorplan.tcl flow/settings.tcl \
+	  --chains $(BUILD)/scan_chains.txt --placed
+
+clean:
+	rm -rf $(BUILD)
