@@ -76,7 +76,7 @@ module tlas_fma_tb;
   // Load the model's vectors when given
   task automatic load_vectors(input string path);
     int          handle;
-    int          count;
+    string       line;
     logic [31:0] va;
     logic [31:0] vb;
     logic [31:0] vc;
@@ -88,17 +88,22 @@ module tlas_fma_tb;
       errors++;
       return;
     end
-    while (!$feof(handle)) begin
-      count = $fscanf(handle, "%h %h %h %h\n", va, vb, vc, vr);
-      if (count == 4) begin
-        file_a.push_back(va);
-        file_b.push_back(vb);
-        file_c.push_back(vc);
-        file_r.push_back(vr);
+    while ($fgets(line, handle) != 0) begin
+      if ((line.len() > 1) && (line.substr(0, 1) != "//")) begin
+        if ($sscanf(line, "%h %h %h %h", va, vb, vc, vr) == 4) begin
+          file_a.push_back(va);
+          file_b.push_back(vb);
+          file_c.push_back(vc);
+          file_r.push_back(vr);
+        end else begin
+          $display("tlas_fma_tb: cannot read line: %s", line);
+          errors++;
+        end
       end
     end
     $fclose(handle);
     $display("tlas_fma_tb: %0d vectors from %s", file_a.size(), path);
+    if (file_a.size() == 0) errors++;
   endtask
 
   // Drive one operation per unstalled cycle when chosen

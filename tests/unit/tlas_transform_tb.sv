@@ -75,6 +75,10 @@ module tlas_transform_tb;
   endfunction
 
   logic [359:0] expected [$];
+  logic [511:0] file_instance [$];
+  logic [271:0] file_ray [$];
+  logic [359:0] file_record [$];
+  int           drawn;
   int           errors;
   int           accepted;
   int           checked;
@@ -89,17 +93,58 @@ module tlas_transform_tb;
   int           most_in_flight;
   logic         flip_expected;
   logic         need_draw;
+  logic [359:0] want;
 
-  // Draw a new ray for the issue port
+  // Load the model's vectors when given
+  task automatic load_vectors(input string path);
+    int           handle;
+    string        line;
+    logic [511:0] instance_record;
+    logic [271:0] ray_record;
+    logic [359:0] object_record;
+
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $display("tlas_transform_tb: cannot open %s", path);
+      errors++;
+      return;
+    end
+    while ($fgets(line, handle) != 0) begin
+      if ((line.len() > 1) && (line.substr(0, 1) != "//")) begin
+        if ($sscanf(line, "%h %h %h", instance_record, ray_record, object_record) == 3) begin
+          file_instance.push_back(instance_record);
+          file_ray.push_back(ray_record);
+          file_record.push_back(object_record);
+        end else begin
+          $display("tlas_transform_tb: cannot read line: %s", line);
+          errors++;
+        end
+      end
+    end
+    $fclose(handle);
+    $display("tlas_transform_tb: %0d vectors from %s", file_instance.size(), path);
+    if (file_instance.size() == 0) errors++;
+  endtask
+
+  // Draw a new ray for the issue port, the model's vectors first
   task automatic draw_ray();
-    for (int i = 0; i < 12; i++) issue_matrix[i*32 +: 32] = random_operand();
-    for (int i = 0; i < 6; i++) issue_ray[i*32 +: 32] = random_operand();
-    issue_ray[223:192] = $urandom;
-    for (int i = 0; i < 5; i++) issue_side[i*32 +: 32] = $urandom;
-    issue_side[135:128] = 8'($urandom);
+    if (drawn < file_instance.size()) begin
+      issue_matrix = file_instance[drawn][383:0];
+      issue_ray = {file_ray[drawn][255:224], file_ray[drawn][191:0]};
+      issue_side = {file_ray[drawn][271:270], file_ray[drawn][261:256], file_instance[drawn][487:456], file_instance[drawn][447:384], file_ray[drawn][223:192]};
+    end else begin
+      for (int i = 0; i < 12; i++) issue_matrix[i*32 +: 32] = random_operand();
+      for (int i = 0; i < 6; i++) issue_ray[i*32 +: 32] = random_operand();
+      issue_ray[223:192] = $urandom;
+      for (int i = 0; i < 5; i++) issue_side[i*32 +: 32] = $urandom;
+      issue_side[135:128] = 8'($urandom);
+    end
+    drawn++;
   endtask
 
   initial begin
+    string path;
+
     errors = 0;
     accepted = 0;
     checked = 0;
@@ -111,7 +156,10 @@ module tlas_transform_tb;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 25;
     if (!$value$plusargs("valid=%d", valid_percent)) valid_percent = 70;
     need_draw = 1'b0;
+    drawn = 0;
     flip_expected = $test$plusargs("flip");
+    if ($value$plusargs("vectors=%s", path)) load_vectors(path);
+    if (target < file_instance.size()) target = file_instance.size();
     $display("tlas_transform_tb: %0d slices, %0d rays, stall %0d%%, valid %0d%%", SLICES, target, stall_percent, valid_percent);
 
     // Reset with the stall raised, which reset must override
@@ -173,8 +221,14 @@ module tlas_transform_tb;
           end
         end
         if (issue_valid && issue_ready) begin
+          want = {issue_side[135:32], issue_ray[223:192], issue_side[31:0], transform(issue_matrix, issue_ray)};
+          if ((accepted < file_record.size()) && (want !== file_record[accepted])) begin
+            $display("tlas_transform_tb: vector %0d disagrees with the bench reference", accepted);
+            errors++;
+          end
+
           // Flip one expected bit on request to see the check fail
-          expected.push_back({issue_side[135:32], issue_ray[223:192], issue_side[31:0], transform(issue_matrix, issue_ray)} ^ ((flip_expected && accepted == 50) ? 360'd1 : 360'd0));
+          expected.push_back(want ^ ((flip_expected && accepted == 50) ? 360'd1 : 360'd0));
           accepted++;
           in_flight++;
           if (in_flight > most_in_flight) most_in_flight = in_flight;
