@@ -590,7 +590,8 @@ module tlas_cache_tb;
     if (instance_result_valid && instance_result_ready) begin
       logic [31:0] index;
       index = instance_result_record[31:0];
-      if (!line_intact(instance_result_record, 32'h5A5A5A5A)) begin
+      // The reserved bits 511:488 of a record read as zero
+      if (instance_result_record[487:0] !== make_line(index, instance_result_record[63:32], 32'h5A5A5A5A)[487:0] || instance_result_record[511:488] !== '0) begin
         fail($sformatf("instance result for ray %0d is not an instance record", instance_result_ray));
       end
       found = -1;
