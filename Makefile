@@ -16,7 +16,7 @@ TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 
 export FUNC_SDC ?= constraints/tlas_func.sdc
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(sort $(FUNC_SDC) $(wildcard constraints/*.sdc))
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route eco gds picture views check-floorplan clean FORCE
@@ -87,7 +87,8 @@ $(BUILD)/$(DESIGN).png: $(call stamps,$(BUILD)/5_eco.def flow/picture.tcl)
 	PICTURE_STAGE=5_eco PICTURE_FILE=$@ openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # Hand-off views: abstract, timing models at SS and FF, netlist, parasitics and constraints
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc \
+    $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc &: \
     $(call stamps,$(BUILD)/5_eco.odb $(FUNC_SDC) $(FLOW_COMMON) flow/views.tcl)
@@ -96,7 +97,7 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(D
 
 $(VIEWS)/$(DESIGN)_ss.lib: export VIEW_CORNER = SS
 $(VIEWS)/$(DESIGN)_ff.lib: export VIEW_CORNER = FF
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(call stamps,flow/timing_model.tcl)
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(call stamps,$(FUNC_SDC) $(FLOW_COMMON) flow/timing_model.tcl)
 	$(call layout,flow/timing_model.tcl,$(LOGS)/timing_model_$*.log)
 
 # Floorplan and scan check on the saved layouts
