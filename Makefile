@@ -78,7 +78,7 @@ gds: $(BUILD)/$(DESIGN).gds
 
 $(BUILD)/$(DESIGN).gds: $(call stamps,$(BUILD)/5_eco.def flow/gds.py)
 	@mkdir -p $(LOGS)
-	klayout -zz -r flow/gds.py -rd def=$(BUILD)/5_eco.def -rd out=$@ -rd build=$(BUILD) > $(LOGS)/gds.log 2>&1
+	klayout -zz -r flow/gds.py -rd def=$(BUILD)/5_eco.def -rd out=$@ > $(LOGS)/gds.log 2>&1
 
 picture: $(BUILD)/$(DESIGN).png
 
