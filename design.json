@@ -11,6 +11,7 @@
     "rtl/tlas_fma_slice.sv",
     "rtl/tlas_transform.sv",
     "rtl/tlas_l1_port.sv",
+    "rtl/tlas_miss_tracker.sv",
     "rtl/tlas_node_cache.sv",
     "rtl/tlas_instance_cache.sv",
     "rtl/tlas_ray_stack.sv",
@@ -23,16 +24,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.68, "target_ns": 0.68},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.68,
+      "target_ns": 0.68
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tlas_tb",
-    "files": ["tb/tlas_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/tlas_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -48,9 +73,26 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/tlas_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/tlas_func.sdc"]},
-  "goal": {"figure": "bench_slice_cycles_per_ray", "claimed": 18.0},
-  "lineage": {"kind": "own", "documents": ["GGADS - Ein bibliotheksunabhängiges Layoutsynthesesystem für benutzerdefinierbare Gate-Array-Master-Strukturen"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tlas_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slice_cycles_per_ray",
+    "claimed": 18.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "GGADS - Ein bibliotheksunabhängiges Layoutsynthesesystem für benutzerdefinierbare Gate-Array-Master-Strukturen"
+    ]
+  }
 }
