@@ -315,38 +315,66 @@ Node cache
 The node cache holds 2 ways of 256 sets of 64-byte top-level nodes. The node
 index I selects set I[7:0] and carries tag I[31:8] (24 bits). Each way keeps
 its 512-bit line in four 256x128 data macros, and its tags in one 256x32
-macro. The tags of both ways are read first and compared in the next cycle,
-while the data macros of both ways are read. The valid bits and one LRU bit
-per set are flip-flops, so an invalidate clears them in one cycle.
+macro. The valid bits and one LRU bit per set are flip-flops, so an invalidate
+clears them in one cycle.
+
+A lookup reads the tags of both ways first and the data macros of both ways
+one cycle later, in the cycle of the tag compare. The way select in the next
+cycle then takes the data from the macro outputs before the following
+lookup's read replaces them. Reading the data together with the tags would
+leave the outputs to be overwritten while the select still needs them, and
+reading only the hit way after the compare would put the response at t+5.
 
 A fill installs into an invalid way (way 0 first), or else into the least
 recently used way. A hit or an install makes its way the most recently used.
 
 The cache takes one lookup per cycle. A hit is answered 4 unstalled cycles
-after the cycle in which the request is accepted, within the bound of 5. The
-pipeline of a hit is:
+after the cycle in which the request is accepted, within the bound of 5. Each
+row below is one unstalled cycle. An install and an answer from a fill take
+the lookup's place in the same stages.
 
-=========  ===========================================================
-cycle      step
-=========  ===========================================================
-t          request accepted at the west port, index registered
-t+1        both tag macros accessed (at the end of the cycle)
-t+2        tags at the macro outputs, compare, hit and way registered, all
-           eight data macros accessed
-t+3        data at the macro outputs, way select, response register loaded
-           at the west edge
-t+4        ``trv_node_rsp_valid`` high with the node
-=========  ===========================================================
+=========  ======  ==========================================  ==================================
+cycle      stage   lookup                                      install or answer from a fill
+=========  ======  ==========================================  ==================================
+t          accept  request accepted at the west port, ray      slot given to the fill engine,
+                   and index registered                        ``trv_node_req_ready`` low
+t+1        1       both tag macros read at the end of the      install: tag written and valid bit
+                   cycle                                       set at the end of the cycle
+t+2        2       tags at the macro outputs compared, hit     install: line written into the
+                   and way registered, all eight data macros   four data macros of its way
+                   read at the end of the cycle, fill table
+                   searched for a fill of the line
+t+3        3       data at the macro outputs, way select,      answer: fill data loaded into the
+                   response register loaded at the west        response register
+                   edge, a miss parked
+t+4        out     ``trv_node_rsp_valid`` high with the node   answer: ``trv_node_rsp_valid`` high
+=========  ======  ==========================================  ==================================
+
+The compare in t+2 uses the tags read at the end of t+1 with the valid flops
+as they stand in t+2. This is safe because every tag write takes a lookup slot
+of its own. No lookup reads the tags in the edge in which an install writes
+them, so the valid bit that a lookup compares always belongs to the tag it
+read. Between the read and the compare only an invalidate can change the
+valid bits, and it can only turn a hit into a miss.
 
 A miss is parked in the miss queue and counted in NODE_MISSES. One fill is
 requested per line. A later lookup of a line whose fill is outstanding joins
 that fill and is also counted as a miss. Parked requests are answered from the
 fill data in the order they were parked, and are not replayed through the tag
 lookup, so a line evicted before its requesters are answered cannot starve
-them. A fill write and each answer from a fill take one lookup slot, and in
-that cycle ``trv_node_req_ready`` is low. This keeps every accepted hit within
-its 4 cycles. ``trv_node_req_ready`` is also low while the miss queue (8
-entries in each cache) could not take every lookup still in the pipeline.
+them. ``trv_node_req_ready`` is also low while the miss queue (8 entries in
+each cache) could not take every lookup still in the pipeline.
+
+The fill engine has the slot ahead of new lookups from the time it takes a
+fill from the response buffer until the fill's last parked lookup is
+answered. The install and each answer take one slot, and in that slot
+``trv_node_req_ready`` is low, which keeps every accepted hit within its 4
+cycles. The engine frees the fill only in a slot after its last answer. A
+lookup accepted just before the install reads the tags before the install
+writes them, misses at its compare and parks two cycles later, and it must
+still find the fill outstanding then (case NP-5). Freed in the slot of its
+last answer, the fill could be taken by another line, whose data would then
+answer that lookup.
 
 At most one node lookup of a ray may be unanswered. This keeps a hit of a ray
 from overtaking a parked miss of the same ray, which would break the order rule
@@ -356,7 +384,10 @@ relative to the first, and it increments ERRORS.
 
 After an invalidate, every fill not yet written into the cache, whether still
 at L1 or already in the response buffer, answers the requests parked before the
-invalidate but does not install its line. No later request joins it.
+invalidate but does not install its line. No later request joins it. An
+install counts as written in the edge that sets its valid bit. If that edge
+also applies an invalidate, clearing the valid bits wins over the install's
+valid set, and the line stays invalid (case NP-4).
 
 
 Instance cache
