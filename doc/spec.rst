@@ -271,10 +271,15 @@ it is unanswered, and whether a RETIRE of it is waiting.
 A ray record is accepted on ``trv_ray_valid`` and ``trv_ray_ready``. The block
 writes its 256-bit world part into the world-ray save at the ray ID, makes the
 entry active with an empty stack and no spilled blocks, and counts it in
-RAYS_IN. A ray record for an ID that is already active is a protocol
-violation. It is accepted, overwrites the saved ray, resets that ray's stack,
+RAYS_IN.
+
+A ray record for an ID that is already active, or retiring, is a protocol
+violation. It is accepted, overwrites the saved ray, restarts that ray's stack
 and increments ERRORS. The count of that ray's unacknowledged spills is kept,
-so a later RETIRE still waits for them.
+so the ray's RETIRE still waits for them. The ray's stack contents are
+unspecified from then until its RETIRE, because a spill of the old stack and
+one of the new stack can write the same block and L1 may perform them in
+either order (case L1-5). No other ray is affected.
 
 Commands are decoded as they are accepted:
 
@@ -289,10 +294,13 @@ any          ray not active                              ERROR, counted in ERROR
 ===========  ==========================================  ==========================================
 
 RETIRE is answered with RETIRED only when no spill of that ray is
-unacknowledged and no INSTANCE of that ray is unanswered. The ID is free from
-the cycle of the RETIRED response. Responses of one ray on the command channel
-leave in request order, so an ERROR owed to a second INSTANCE follows the
-response to the first. Responses of different rays may pass each other. The
+unacknowledged and no INSTANCE of that ray is unanswered. From the acceptance
+of RETIRE until then the ray is retiring. Its stack operations are answered
+INACTIVE and change nothing, and its commands are answered ERROR. A ray record
+for it is counted as a violation and the RETIRE still completes. The ID is free
+from the cycle of the RETIRED response. Responses of one ray on the command
+channel leave in request order, so an ERROR owed to a second INSTANCE follows
+the response to the first. Responses of different rays may pass each other. The
 block may hold ``trv_cmd_ready`` low while a waiting RETIRE or an owed ERROR
 occupies the command response path.
 
@@ -304,7 +312,7 @@ code   name      meaning
 0      SENT      INSTANCE: the object-space record has left east
 1      CULLED    INSTANCE: ray mask AND instance mask is zero, nothing sent
 2      ERROR     INSTANCE while an INSTANCE of that ray is unanswered, or any
-                 command for a ray ID that is not active
+                 command for a ray ID that is not active or is retiring
 3      RETIRED   RETIRE done, the ID is free
 =====  ========  ===============================================================
 
@@ -436,13 +444,15 @@ POP, word empty, blocks spilled             last block (b = spilled count - 1) r
                                             its top pointer returned, 7 pointers remain
 POP, word empty, nothing spilled            nothing changes, pointer 0                       EMPTY
 any operation on a ray that is not active   nothing changes, pointer 0                       INACTIVE
+any operation on a retiring ray             nothing changes, pointer 0                       INACTIVE
 ==========================================  ===============================================  ========
 
-A refill of block b is issued only after the spill of block b is acknowledged,
-because the L1 port gives no order between a write and a later read of the same
-address. Stack responses of one ray leave in request order, and responses of
-different rays may pass each other. ``trv_stack_rsp_pointer`` is 0 for PUSH
-and for every status other than OK.
+A refill is issued only when no spill of the ray is unacknowledged. This covers
+the spill of the block being refilled, which matters because the L1 port gives
+no order between a write and a later read of the same address (case L1-4).
+Stack responses of one ray leave in request order, and responses of different
+rays may pass each other. ``trv_stack_rsp_pointer`` is 0 for PUSH and for every
+status other than OK.
 
 Stack response codes:
 
@@ -452,7 +462,8 @@ code   name        meaning
 0      OK          PUSH done, or POP with the pointer
 1      EMPTY       POP with nothing on the stack and nothing spilled
 2      OVERFLOW    PUSH beyond 72 pointers, pointer not stored, sticky bit set
-3      INACTIVE    operation on a ray ID that is not active, nothing changes
+3      INACTIVE    operation on a ray ID that is not active or is retiring,
+                   nothing changes
 =====  ==========  ===========================================================
 
 Stack L1 operations in flight
@@ -714,8 +725,8 @@ stack. The block counts the violations it can see in ERRORS.
   a reused ray ID could inherit the previous ray's closest hit in the BLAS
   stage. The block cannot see this condition, so it binds the traversal unit
   and BLAS between themselves.
-* The block issues a refill of block b only after the spill of block b is
-  acknowledged, and a ray spills at most 8 blocks.
+* The block issues a refill of a ray only when no spill of that ray is
+  unacknowledged, and a ray spills at most 8 blocks.
 * The node response channel has no ready, and the traversal unit always
   accepts.
 
