@@ -744,7 +744,13 @@ before the link fell. When the link rises, the partner returns its full credit
 count (8 for BLAS, 4 for L1). Before L1 returns any credit on a new link, it
 performs or drops every write that it accepted before ``l1_link_up`` fell.
 Otherwise a spill from before a core reset could land after a new ray's spill
-to the same address and overwrite it.
+to the same address and overwrite it (case L1-2).
+
+The L1 partner sees ``l1_link_up`` low during every core reset. The minimum
+length of ``rst_n`` guarantees it, because the link falls at the first or
+second clk edge of the reset and stays low for at least 7 clk cycles plus the
+release. A partner that missed the fall would keep its old writes and credits
+across the reset.
 
 When ``trv_link_up`` falls, the traversal unit drops every outstanding request
 and every ray ID. After it rises, it sends its rays again. The traversal unit
