@@ -863,6 +863,93 @@ rises within 8 reg_clk cycles of the first edge that samples ``reg_req`` high
 while the core is out of reset.
 
 
+Protocol verification
+---------------------
+
+Two protocol models in ``model/murphi/`` check the ordering rules of this
+specification by explicit-state model checking. The L1 model holds both sides
+of the L1 port (credits, tags, response buffer lines, the two caches and one
+ray's stack against the partner's request slots and memory), and every message
+is a rule. The node pipeline model steps the node cache one clock edge at a
+time, and a stalled cycle is the gap between two edges, in which the fill
+response and the invalidate write can still arrive. Each model is cut to the
+smallest size at which requests still collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 34 16
+
+   * - model
+     - size
+     - checks
+     - result
+   * - L1 port
+     - 2 tags, 2 credits, one node line (two lookups, one invalidate), one
+       instance line, one ray ID with one spill block and two ray records, one
+       core reset at any point, no stall
+     - each response reaches the client that waits for it, credits add up on
+       a live link, a refill returns the ray's own last spill (also after
+       RETIRE, ID reuse and a core reset), no line older than the last
+       invalidate, all work drains
+     - 2,299,066 states in 58 s
+   * - node pipeline
+     - one set of 2 ways, 3 lines, 2 rays, a miss queue of 2, 2 fills, no
+       instance cache, no L1 credits
+     - each response carries its line, none older than memory at the
+       invalidate's acknowledgement, no line valid in both ways, every lookup
+       answered
+     - 1,247,012 states in 33 s
+
+The times are on two threads. The models leave out the following, which only
+the bench covers:
+
+* L1 model: the stall (the message order does not depend on it), the stack's
+  limit of 2 L1 operations in flight, a second spill block and a second core
+  reset,
+* node pipeline: more than one set (sets do not interact), the instance cache
+  (the same rules with one way), the L1 credits (a fill request leaves at the
+  next edge) and the order of parked lookups of different rays, which is free.
+
+The L1 model takes every core reset to be long enough for the partner to see
+the link low, which the minimum reset length guarantees.
+
+You run both models with ``make model``. It needs the model checker (Debian
+package ``rumur``) and a C compiler, and it fails if a model finds an error,
+does not build or runs longer than five minutes. The target is not part of CI.
+
+Each case below is a sequence that a model found while one rule of this
+specification was left out. Each is also a bench case that drives the same
+sequence at the ports. The steps of each case are listed with the models.
+
+=====  ===========================================================  ==========
+case   what fails without its rule                                  bench run
+=====  ===========================================================  ==========
+L1-1   RETIRED comes before the ray's spill is acknowledged, the    stack
+       ID is reused and spills the same block, and the old write
+       lands last
+L1-2   L1 returns credits on the new link while it still holds a    reset_core
+       write from before the core reset, which lands after the new
+       ray's spill
+L1-3   a fill waiting in the response buffer installs after an      caches
+       invalidate
+L1-4   a refill leaves before its block's spill is acknowledged     stack
+       and reads memory that was never written
+L1-5   a ray record for an active ID restarts the stack while a     stack
+       spill is at L1, and the old and new writes of one block
+       race
+NP-1   the invalidate clears the valid bits, but an outstanding     caches
+       fill installs after it
+NP-2   a lookup accepted after the acknowledgement joins a fill     caches
+       marked no-install
+NP-3   the pending bit is lost in a stalled cycle                   caches
+NP-4   an install sets its valid bit in the edge that applies the   caches
+       invalidate
+NP-5   a fill freed in the slot of its last answer is reused, and   caches
+       its new line answers a lookup accepted just before the
+       install
+=====  ===========================================================  ==========
+
+
 Clocks and modes
 ----------------
 
