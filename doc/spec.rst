@@ -1311,18 +1311,24 @@ set from the first power figure.
 Size
 ----
 
-======================  =========  =================
-part                    cells      note
-======================  =========  =================
-FMA slices (6)          54,000     9,000 per slice
-caches and stack        18,000
-rest                    8,000
-total                   80,000
-======================  =========  =================
+The block was estimated at 9,000 cells per FMA slice. The first synthesis, at
+``SLICES`` = 6, measured about 6,000:
 
-These are estimates. At N slices the count is about 26,000 + 9,000 N, so the
-accepted range runs from 53,000 (N = 3) to 107,000 (N = 9) cells. The cells are
-counted at the first synthesis, and ``SLICES`` is set within 3 to 9 to come
-nearest 80,000 placed cells. About 17,000 of the cells are flops, which as scan
-flops add about 1,240 um2, and the tree and ICGs about 200 um2. Both are in the
-11,500 um2 and 500 um2 of the outline.
+=============================  ==============  ==========================================
+part                           estimate        first synthesis
+=============================  ==============  ==========================================
+``tlas_fma_slice``             9,000 cells     5,972 cells, 1,523 registers, 856.5 um2
+                                               at SS
+``tlas_transform``, 6 slices   54,000 cells    40,721 cells
+caches, stack and the rest     26,000 cells    about 60,600 cells (the block less the
+                                               transform)
+``tlas``                       80,000 cells    101,302 cells, 26,173 flops, 15,395 um2
+                                               of standard cells
+=============================  ==============  ==========================================
+
+A slice thus costs about two thirds of the estimate, and the rest of the block
+more than twice as many cells. The estimate of about 26,000 + 9,000 N cells at
+N slices no longer holds. ``SLICES`` is set within 3 to 9 from the measured
+figures. The area is that of the synthesized netlist, before placement swaps
+its flops for scan flops, so the outline's 11,500 um2 of cells with scan is
+replaced by the netlist's own figure once the slice count is set.
