@@ -60,6 +60,9 @@ minimum.
 The three links are registered outputs in the clk domain. They are low while
 the core is in reset, including the cycles of the reset synchronizer's
 release, and rise together in the cycle after the first cycle out of reset.
+Because ``rst_n`` is low for at least 8 cycles, each link is low for at least
+7 cycles plus the release, so the L1 partner sees ``l1_link_up`` low during
+every core reset.
 
 While ``blas_link_up`` or ``l1_link_up`` is low, that partner sends nothing:
 no credit, no record and no response. It discards its responses to requests
@@ -155,11 +158,14 @@ the earliest in t + 1. One offered in t itself sees the ID as not active.
 ``trv_ray_ready`` can be low in a cycle in which the world-ray save is read for
 a transform, besides the stalled cycles.
 
-A ray record for an ID that is already active is accepted. It overwrites the
-saved ray, empties that ray's stack (depth 0, no spilled blocks), and
-increments ERRORS. The count of that ray's unacknowledged spills is kept, so
-RETIRE still waits for them. An INSTANCE of that ray already past its save read
-uses the old ray, and one after it the new ray, never a mix.
+A ray record for an ID that is already active, or retiring, is accepted. It
+overwrites the saved ray, empties that ray's stack (depth 0, no spilled
+blocks), and increments ERRORS. The count of that ray's unacknowledged spills
+is kept, so RETIRE still waits for them. The ray's stack contents are
+unspecified from then until its RETIRE, because a spill from before the record
+and one from after it can write the same block and L1 may perform them in
+either order. Other rays are not affected. An INSTANCE of that ray already past
+its save read uses the old ray, and one after it the new ray, never a mix.
 
 
 Node lookup and response (west)
@@ -235,8 +241,9 @@ waiting for the spill's acknowledgement. A PUSH when the word is full and 8
 blocks are spilled is answered OVERFLOW, stores nothing, and sets STATUS
 bit 0. A POP on an empty word with spilled blocks refills the last block and
 returns its top pointer. A POP with nothing on the stack is answered EMPTY.
-An operation on an ID that is not active is answered INACTIVE and changes
-nothing.
+An operation on an ID that is not active, or that is retiring (RETIRE accepted,
+RETIRED not yet sent), is answered INACTIVE and changes nothing. A refill is
+sent only when no spill of the ray is unacknowledged.
 
 When the stack's L1 operations in flight reach 2, the whole block stalls until
 one of their responses arrives at the L1 port.
@@ -279,8 +286,11 @@ any command, ray not active                            ERROR, counted
 
 Every INSTANCE that is not answered ERROR makes one instance lookup, counted
 in INST_HITS or INST_MISSES, and a SENT record is counted in RAYS_OUT. The ID
-is free from the cycle of the RETIRED response. A stack operation after that is
-answered INACTIVE, and a new ray with that ID is accepted from the next cycle.
+is free from the cycle of the RETIRED response, and a new ray with that ID is
+accepted from the next cycle. From the acceptance of RETIRE on, stack
+operations of the ray are answered INACTIVE and its commands ERROR. A ray
+record for the ID before RETIRED is counted in ERRORS, and the RETIRE still
+completes.
 
 ``trv_cmd_ready`` can be low, besides the stalled cycles, while a RETIRE waits
 or an ERROR is owed.
@@ -362,8 +372,8 @@ The base registers are read when the request is made. Spills are counted in
 SPILLS and refills in REFILLS when they are sent.
 
 L1 gives no order between a write and a later read of the same address, so
-the block issues a refill of block b only after the spill of block b is
-acknowledged.
+the block issues a refill of a ray only when no spill of that ray is
+unacknowledged.
 
 
 Pass-through (north to south)
@@ -500,9 +510,11 @@ testbench must accept each.
        Both are answered from the fill data in the order they were parked, and
        both count in NODE_MISSES.
    * - A lookup of a line being filled
-     - It joins the fill in flight and is answered from the fill data. If it
-       is accepted after the line is installed, it hits instead. Both outcomes
-       return the same node.
+     - A lookup accepted before the fill's install slot (the cycle with
+       ``trv_node_req_ready`` low in which the line is written) misses, joins
+       the fill and is answered from the fill data. The fill stays outstanding
+       until that lookup is answered. A lookup accepted after the install slot
+       hits. Both outcomes return the same node.
    * - An eviction with parked requests
      - Requests parked on a fill are answered from that fill's data, not from
        the cache, so they get their own line even if a later fill has evicted
@@ -516,6 +528,9 @@ testbench must accept each.
        order, and only the newer installs.
    * - Invalidate and lookup in the same unstalled cycle
      - The lookup is made after the invalidate and misses.
+   * - Invalidate applied in the edge in which a fill installs
+     - The invalidate wins. The line stays invalid, and a lookup of it after
+       the acknowledgement misses.
    * - Invalidate written during a stall
      - The pending bit is kept through the stall and applied in the first
        unstalled cycle, before any lookup accepted after the write's
@@ -526,10 +541,11 @@ testbench must accept each.
    * - PUSH onto a full word, then POP
      - The PUSH spills block b and is answered OK. The POP returns the pointer
        just pushed. The spill goes on in the background.
-   * - POP that needs block b while the spill of b is in flight
-     - The refill of b is sent only after the spill of b is acknowledged. The
-       POP is answered with the top pointer of block b when the refill data
-       arrives, and later operations of that ray are answered after it.
+   * - POP that needs a refill while a spill of the ray is in flight
+     - The refill is sent only after every spill of the ray is acknowledged.
+       The POP is answered with the top pointer of the refilled block when the
+       refill data arrives, and later operations of that ray are answered
+       after it.
    * - Spills and refills of several rays
      - At most 2 are in flight, counted from their transfer at the L1 port to
        their response. At 2 the block stalls until a response arrives. Their
@@ -559,7 +575,15 @@ testbench must accept each.
        when accepted. The first proceeds normally.
    * - A ray record for an active ID
      - Accepted, the saved ray is overwritten, the ray's stack is emptied, and
-       ERRORS increments. Unacknowledged spills stay counted for RETIRE.
+       ERRORS increments. Unacknowledged spills stay counted for RETIRE. The
+       ray's stack contents are unspecified until its RETIRE, and no other ray
+       is affected.
+   * - Stack operation or command of a ray whose RETIRE is accepted
+     - Stack operations are answered INACTIVE and change nothing. Commands
+       are answered ERROR after RETIRED and counted in ERRORS.
+   * - A ray record for an ID whose RETIRE is accepted
+     - Counted in ERRORS. The RETIRE completes as for an active ID, and the
+       ID is free from RETIRED.
    * - A second node lookup of one ray
      - Answered, in either order relative to the first, and ERRORS increments.
    * - Requests of one ray on different channels
