@@ -5,9 +5,12 @@ The architecture was reviewed against the requirements before any RTL was
 written, by working concrete cases through it and recomputing its budgets.
 Every fault that a case could show is a row below. R1 to R11 came from the
 review of the architecture. S1 to S6 came from a second review of the protocol
-rules, and their fixes are part of the specification and the interface
-document. The last column names the run that covers each row. No run has been
-made yet, so every row is planned, and nothing here is verified.
+rules. P1 to P6 came from the protocol models, whose counterexamples are named
+L1-1 to L1-5 and NP-1 to NP-5 in the specification's section on protocol
+verification. Every fix is part of the specification and the interface
+document. The last column names the run that covers each row. The protocol
+models pass. No bench run has been made yet, so every bench run is planned,
+and no row is verified on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +57,8 @@ made yet, so every row is planned, and nothing here is verified.
        it can read the old ray's pointers.
      - medium
      - RETIRED is sent only after every spill of the ray is acknowledged.
-     - stack (retire with a spill held at L1, ID reused with a deep stack) and
-       the protocol model: planned
+     - L1 model: passes. stack (retire with a spill held at L1, ID reused
+       with a deep stack, case L1-1): planned
    * - R5
      - In reset both credit counters are zero, so the stall is high and every
        gated stage misses the synchronous reset. A random power-up valid at the
@@ -84,7 +87,8 @@ made yet, so every row is planned, and nothing here is verified.
      - medium
      - Every fill not yet installed, at L1 or in the response buffer, does not
        install after an invalidate.
-     - caches and the protocol model: planned
+     - L1 and node pipeline models: pass. caches (cases L1-3, NP-1 and
+       NP-2): planned
    * - R8
      - The core raises its acknowledge in the cycle that ``rst_n`` asserts.
        reg_clk catches the 0.68 ns pulse about once in six, and ``reg_ack``
@@ -138,8 +142,8 @@ made yet, so every row is planned, and nothing here is verified.
      - A pending bit per cache, not held by the stall, cleared in the
        unstalled cycle that applies it. The write is acknowledged once the bit
        is set.
-     - caches (invalidate written under a long stall, then lookups of old
-       lines): planned
+     - node pipeline model: passes. caches (invalidate written under a long
+       stall, then lookups of old lines, case NP-3): planned
    * - S3
      - If the stack's in-flight count starts at the PUSH or POP, two spills
        still waiting at the L1 port raise the stall, which then keeps their
@@ -156,8 +160,8 @@ made yet, so every row is planned, and nothing here is verified.
      - high
      - Before it returns any credit on a new link, L1 performs or drops every
        write accepted before ``l1_link_up`` fell.
-     - reset_core (spill held at L1 across the reset, ID reused with a deep
-       stack): planned
+     - L1 model: passes. reset_core (spill held at L1 across the reset, ID
+       reused with a deep stack, case L1-2): planned
    * - S5
      - After a core reset alone, the traversal unit still waits for responses
        that the reset discarded, and waits for ever.
@@ -176,6 +180,68 @@ made yet, so every row is planned, and nothing here is verified.
        BLAS, and the block cannot see it.
      - workload (the bench's traversal and BLAS models keep the rule, and the
        BLAS model flags a record whose ID still holds a closest hit): planned
+   * - P1
+     - With the data macros read in the same edge as the tags, the way select
+       in t+3 needs macro outputs that the next lookup's read replaces at the
+       end of t+2. A hit followed at once by another lookup is answered with
+       the other lookup's data.
+     - high
+     - The data macros of both ways are read one cycle after the tags, in the
+       compare cycle, and the select takes their outputs in t+3. A hit is
+       still answered 4 unstalled cycles after acceptance.
+     - caches (hits of different lines in consecutive cycles, checked bit for
+       bit): planned
+   * - P2
+     - An install sets its valid bit in the edge that applies an invalidate.
+       The line stays valid, and a lookup after the acknowledgement hits the
+       old node (NP-4).
+     - medium
+     - In that edge, clearing the valid bits wins over the install's valid
+       set.
+     - node pipeline model: passes. caches (CONTROL write swept over the
+       cycles around a fill's return, case NP-4): planned
+   * - P3
+     - The fill engine frees a fill in the slot of its last answer. A lookup
+       accepted in the cycle before the install reads the old tags, misses at
+       its compare and parks after the fill is freed. The entry is reused for
+       another line, whose data then answers the lookup (NP-5).
+     - high
+     - The engine has the slot ahead of new lookups until the fill's last
+       parked lookup is answered, and frees the fill only in a later slot.
+     - node pipeline model: passes. caches (second lookup of the line swept
+       over the cycles around the fill's return, case NP-5): planned
+   * - P4
+     - A ray record for an active ID restarts the stack while a spill of
+       block 0 is at L1. The new stack spills block 0 again, L1 performs the
+       two writes in the other order, and the refill returns the old stack's
+       pointers. A RETIRE that no longer counted the old spill could free the
+       ID with it still in flight (L1-5).
+     - low
+     - The ray record keeps the ray's count of unacknowledged spills, so
+       RETIRE waits for them. The ray's stack contents are unspecified until
+       its RETIRE, and no other ray is affected.
+     - L1 model: passes. stack (ERRORS counts one, RETIRED only after both
+       acknowledgements, case L1-5): planned
+   * - P5
+     - A refill leaves before the spill of its block is acknowledged and reads
+       memory that was never written (L1-4).
+     - high
+     - A refill is issued only when no spill of the ray is unacknowledged.
+       This uses the ray's count that RETIRE waits on, and it includes the
+       spill of the refilled block.
+     - L1 model: passes. stack (write acknowledgement held, pushes 1 to 9,
+       two pops, case L1-4): planned
+   * - P6
+     - Between RETIRE and RETIRED the ray was still active, so a stack
+       operation sent there was carried out. A PUSH could start a spill that
+       the RETIRE then had to wait for, and a ray record for the ID had no
+       defined effect on the waiting RETIRE.
+     - low
+     - From the acceptance of RETIRE the ray is retiring. Its stack operations
+       are answered INACTIVE, its commands ERROR, and a ray record for it is a
+       counted violation after which the RETIRE still completes.
+     - stack (PUSH, POP and INSTANCE between RETIRE and RETIRED, and a ray
+       record for the ID in that window): planned
 
 Three budget notes from the review are also in the specification. The L1
 port's 370 ps budget leaves about 15 ps over a die-wide stall tree, so the port
@@ -203,7 +269,9 @@ reset_reg                              register-port reset alone in each cycle o
 reset_both                             both resets at their minimum lengths, random start     planned
 registers                              register map, W1C, idempotent writes, counters         planned
 passthrough                            latency exactly 2 cycles through stalls and resets     planned
-first synthesis                        cells and area with scan                               planned
+first synthesis                        cells, flops and area at ``SLICES`` = 6, before scan   made
 first floorplan                        macro legality, channels, utilization                  planned
 global route congestion map            overflow over the pass-through corridor                planned
+protocol models                        L1 port messages and node pipeline, with               pass
+                                       ``make model``
 =====================================  =====================================================  ========
