@@ -379,10 +379,10 @@ answered. The install and each answer take one slot, and in that slot
 ``trv_node_req_ready`` is low, which keeps every accepted hit within its 4
 cycles. The engine frees the fill only in a slot after its last answer. A
 lookup accepted just before the install reads the tags before the install
-writes them, misses at its compare and parks two cycles later, and it must
-still find the fill outstanding then (case NP-5). Freed in the slot of its
-last answer, the fill could be taken by another line, whose data would then
-answer that lookup.
+writes them, misses at its compare, and parks in the next cycle, after the
+install. It must still find the fill outstanding then (case NP-5). Freed in
+the slot of its last answer, the fill could be taken by another line, whose
+data would then answer that lookup.
 
 At most one node lookup of a ray may be unanswered. This keeps a hit of a ray
 from overtaking a parked miss of the same ray, which would break the order rule
