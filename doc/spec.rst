@@ -1329,6 +1329,6 @@ caches, stack and the rest     26,000 cells    about 60,600 cells (the block les
 A slice thus costs about two thirds of the estimate, and the rest of the block
 more than twice as many cells. The estimate of about 26,000 + 9,000 N cells at
 N slices no longer holds. ``SLICES`` is set within 3 to 9 from the measured
-figures. The area is that of the synthesized netlist, before placement swaps
-its flops for scan flops, so the outline's 11,500 um2 of cells with scan is
-replaced by the netlist's own figure once the slice count is set.
+figures. The area is that of the synthesized netlist, before the layout flow
+swaps its flops for scan flops, so the outline's 11,500 um2 of cells with scan
+is replaced by the netlist's own figure once the slice count is set.
