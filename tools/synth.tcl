@@ -23,7 +23,7 @@ puts "synthesis: $top with SLICES=$slices into $out"
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set libraries {}
-foreach vt {RVT LVT} {
+foreach vt [setting SYNTH_VTS {RVT LVT}] {
   lappend libraries \
     $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
@@ -46,8 +46,9 @@ close $list
 
 # Read the layers and cells for the wire estimate
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach vt [setting SYNTH_VTS {RVT LVT}] {
+  read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
+}
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
@@ -77,11 +78,18 @@ set_design_rules -same_polarity
 # Gate register enables with the kit's clock gate
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
+# Source trial settings, if any
+set extra [setting SYNTH_TCL ""]
+if {$extra ne ""} {
+  source $extra
+}
+
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc
 
 # Build
-synthesize -stages $out/stages
+puts "synthesis: building"
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
 write_netlist $out/synth.v
 write_hints $out/hints
 write_register_record $out/synth_registers.tsv
