@@ -108,3 +108,21 @@ check-floorplan: $(BUILD)/1_floorplan.def $(BUILD)/2_place.def
 
 clean:
 	rm -rf $(BUILD)
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	model/murphi/run.sh
+
+# Reference model and its cross-check
+.PHONY: model-check
+model-check:
+	python3 model/test_model.py
+
+# Testbench on the RTL through the sign-off command
+SIGNOFF_CONFIG := signoff/tlas.toml
+CI_DIR := build/ci
+
+.PHONY: bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(CI_DIR)/bench
