@@ -87,6 +87,12 @@ if {$extra ne ""} {
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc
 
+# Count port delays from the registers' clock edge, as sign-off does
+# The budgets hold against the mean clock arrival at the registers, not
+# against the clock pin, so the tree is given as a latency of 1 ps and only
+# its depth behind the clock gates is estimated.
+set_clock_latency 1 [all_clocks]
+
 # Build
 puts "synthesis: building"
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
