@@ -5,7 +5,7 @@ patience = 4
 
 [files]
 synth = "build/tlas/synth.v"
-def = "build/tlas/final.def"
+def = "build/tlas/5_eco.def"
 gds = "build/tlas/tlas.gds"
 
 # functional mode
