@@ -453,6 +453,8 @@ addr   name            access    reset       meaning
 0x40   REFILLS         RO        0           refill requests sent
 0x44   STALL_CYCLES    RO        0           core cycles with the stall high, not in reset
 0x48   ERRORS          RO        0           ERROR responses and counted violations
+0x4C   CONFIG          RO        ``SLICES``  bits 3:0 the number of FMA slices (3 to 9), bits 31:4
+                                             read 0
 =====  ==============  ========  ==========  ====================================================
 
 The low base registers read bits 5:0 back as written, and the block uses those

@@ -9,9 +9,10 @@ traversal. It also carries the 528-bit L1-to-texture return bus of a
 neighbouring block from the north edge to the south edge. You integrate it as
 one flat ASAP7 block clocked at 0.680 ns (1.47 GHz at SS, 0.63 V, 100 C).
 
-The parameter ``SLICES`` sets the number of FMA slices in the transform. The
-planned value is 6 and the accepted range is 3 to 9. Every figure in this
-document is for ``SLICES`` = 6 unless it says otherwise.
+The parameter ``SLICES`` sets the number of FMA slices in the transform. Its
+value is 3, chosen within the accepted range of 3 to 9 in the section on size,
+and the block reports it in the CONFIG register. Every figure in this document
+is for ``SLICES`` = 3 unless it says otherwise.
 
 The behaviour seen at each port and register, with the outcome wherever two
 requests meet on one address or resource, is given in the document
@@ -666,6 +667,7 @@ addr   name            access    reset       meaning
 0x40   REFILLS         RO        0           refill requests
 0x44   STALL_CYCLES    RO        0           core cycles with the stall high, not in reset
 0x48   ERRORS          RO        0           ERROR responses and counted violations
+0x4C   CONFIG          RO        ``SLICES``  bits 3:0 the number of FMA slices, bits 31:4 read 0
 =====  ==============  ========  ==========  ====================================================
 
 Bits 31:10 of the HI registers read 0 and ignore writes. Other addresses read 0
@@ -1091,7 +1093,7 @@ Throughput
 A ray takes 18 FMA operations (2 vectors x 3 components x 3 columns). One slice
 issues one operation per unstalled cycle, so it finishes a ray in 18 cycles,
 and N slices started on distinct cycles finish N rays every 18 unstalled
-cycles, 18/N cycles per ray. At N = 6 that is one ray every 3 cycles, and over
+cycles, 18/N cycles per ray. At N = 3 that is one ray every 6 cycles, and over
 the range it is 6.0 (N = 3) to 2.0 (N = 9) cycles per ray.
 
 The world-ray save has one port. With k instance hits per ray, each transform
@@ -1328,7 +1330,17 @@ caches, stack and the rest     26,000 cells    about 60,600 cells (the block les
 
 A slice thus costs about two thirds of the estimate, and the rest of the block
 more than twice as many cells. The estimate of about 26,000 + 9,000 N cells at
-N slices no longer holds. ``SLICES`` is set within 3 to 9 from the measured
-figures. The area is that of the synthesized netlist, before the layout flow
+N slices no longer holds. The first placement of the same netlist held 116,894
+cells, 1.154 times the synthesized count.
+
+``SLICES`` is chosen within 3 to 9 so that the placed block comes nearest
+80,000 cells. Taking the slices as 5,972 synthesized cells each and the rest of
+the block as the remaining 65,470, and keeping the placement ratio, the block
+places about 75,500 + 6,890 N cells. That is about 96,200 cells at N = 3 and
+137,600 at N = 9. Even the smallest count lies about 16,000 cells above 80,000,
+and every further slice adds about 6,890, so ``SLICES`` is 3. The transform
+then finishes one ray every 6 unstalled cycles.
+
+The areas above are those of the synthesized netlist, before the layout flow
 swaps its flops for scan flops, so the outline's 11,500 um2 of cells with scan
 is replaced by the netlist's own figure once the slice count is set.
