@@ -9,7 +9,7 @@ proc setting {name default} {
 }
 
 set top [setting SYNTH_TOP tlas]
-set slices [setting SLICES 6]
+set slices [setting SLICES 3]
 set out [setting SYNTH_OUT build/tlas]
 set sdc [setting SYNTH_SDC constraints/tlas_func.sdc]
 file mkdir $out

@@ -2,7 +2,7 @@
 
 # Pin the thread count so that runs repeat
 THREADS := 4
-SLICES ?= 6
+SLICES ?= 3
 
 SYNTHESIS := gatesyn
 PLACE_ROUTE := laypnr
