@@ -111,9 +111,7 @@ module tlas_smoke_tb;
   logic [31:0]  reg_rdata;
   logic [7:0]   scan_out;
 
-  tlas #(
-    .SLICES(6)
-  ) dut (
+  tlas dut (
     .clk                  (clk),
     .rst_n                (rst_n),
     .trv_link_up          (trv_link_up),
@@ -303,9 +301,11 @@ module tlas_smoke_tb;
 
   logic [5:0]   command_ray [$];
   logic [1:0]   command_status [$];
+  int           command_cycle [$];
   logic [5:0]   node_ray [$];
   logic [511:0] node_data [$];
   int           node_cycle [$];
+  logic [5:0]   stack_ray [$];
   logic [1:0]   stack_status [$];
   logic [31:0]  stack_pointer [$];
 
@@ -313,6 +313,7 @@ module tlas_smoke_tb;
     if (trv_cmd_rsp_valid) begin
       command_ray.push_back(trv_cmd_rsp_ray);
       command_status.push_back(trv_cmd_rsp_status);
+      command_cycle.push_back(cycle);
     end
     if (trv_node_rsp_valid) begin
       node_ray.push_back(trv_node_rsp_ray);
@@ -320,6 +321,7 @@ module tlas_smoke_tb;
       node_cycle.push_back(cycle);
     end
     if (trv_stack_rsp_valid) begin
+      stack_ray.push_back(trv_stack_rsp_ray);
       stack_status.push_back(trv_stack_rsp_status);
       stack_pointer.push_back(trv_stack_rsp_pointer);
     end
@@ -352,21 +354,41 @@ module tlas_smoke_tb;
   // Traversal unit requests, driven between edges
 
   task automatic send_ray(input logic [271:0] record);
+    int unused;
+    send_ray_at(record, unused);
+  endtask
+
+  task automatic send_ray_at(input logic [271:0] record, output int accepted);
     @(negedge clk);
     trv_ray_valid = 1'b1;
     trv_ray_data = record;
     while (!trv_ray_ready) @(negedge clk);
+    accepted = cycle;
     @(negedge clk);
     trv_ray_valid = 1'b0;
   endtask
 
+  function automatic logic [271:0] ray_with_id(input logic [5:0] ray);
+    logic [271:0] record;
+    record = RAY_RECORD;
+    record[261:256] = ray;
+    return record;
+  endfunction
+
   task automatic send_command(input bit retire, input logic [5:0] ray, input logic [31:0] index);
+    int unused;
+    send_command_at(retire, ray, index, unused);
+  endtask
+
+  task automatic send_command_at(input bit retire, input logic [5:0] ray, input logic [31:0] index,
+                                 output int accepted);
     @(negedge clk);
     trv_cmd_valid = 1'b1;
     trv_cmd_retire = retire;
     trv_cmd_ray = ray;
     trv_cmd_instance = index;
     while (!trv_cmd_ready) @(negedge clk);
+    accepted = cycle;
     @(negedge clk);
     trv_cmd_valid = 1'b0;
   endtask
@@ -406,10 +428,15 @@ module tlas_smoke_tb;
 
   // Stimulus
 
+  localparam logic [5:0] RETIRING_RAY = 6'd9;
+
   logic [31:0]  value;
   logic [511:0] expected_node;
   int           accepted;
   int           miss_cycle;
+  logic [31:0]  spills_before;
+  int           stack_count;
+  int           command_count;
 
   initial begin
     rst_n = 1'b0;
@@ -516,6 +543,34 @@ module tlas_smoke_tb;
     check(value == 32'd1, $sformatf("INST_MISSES reads %0d", value));
     register_read(8'h48, value);
     check(value == 32'd0, $sformatf("ERRORS reads %0d", value));
+
+    // A RETIRE waits for the ray's INSTANCE while a PUSH onto a full word
+    // and a POP follow it. Both must be INACTIVE, so no spill starts.
+    $display("smoke: stack operations of a retiring ray");
+    send_ray(ray_with_id(RETIRING_RAY));
+    stack_count = stack_status.size();
+    for (int i = 0; i < 8; i++)
+      send_stack(1'b0, RETIRING_RAY, 32'h0000_7000 + 32'(i));
+    while (stack_status.size() < stack_count + 8) @(posedge clk);
+    register_read(8'h3C, spills_before);
+    stack_count = stack_status.size();
+    command_count = command_status.size();
+    send_command(1'b0, RETIRING_RAY, INSTANCE_INDEX);
+    send_command(1'b1, RETIRING_RAY, 32'd0);
+    send_stack(1'b0, RETIRING_RAY, 32'h0000_7008);
+    send_stack(1'b1, RETIRING_RAY, 32'd0);
+    send_command(1'b0, RETIRING_RAY, INSTANCE_INDEX);
+    while (stack_status.size() < stack_count + 2 || command_status.size() < command_count + 3) @(posedge clk);
+    check(stack_status[stack_count] == 2'd3 && stack_pointer[stack_count] == 32'd0,
+          $sformatf("PUSH after RETIRE answered INACTIVE (status %0d)", stack_status[stack_count]));
+    check(stack_status[stack_count + 1] == 2'd3 && stack_pointer[stack_count + 1] == 32'd0,
+          $sformatf("POP after RETIRE answered INACTIVE (status %0d)", stack_status[stack_count + 1]));
+    check(command_status[command_count] == 2'd0 && command_status[command_count + 1] == 2'd3
+          && command_status[command_count + 2] == 2'd2,
+          $sformatf("INSTANCE, RETIRE and INSTANCE answered SENT, RETIRED, ERROR (%0d, %0d, %0d)",
+                    command_status[command_count], command_status[command_count + 1], command_status[command_count + 2]));
+    register_read(8'h3C, value);
+    check(value == spills_before, $sformatf("no spill after RETIRE (SPILLS %0d, before %0d)", value, spills_before));
 
     if (failures == 0) begin
       $display("smoke: PASSED");
