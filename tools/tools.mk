@@ -15,6 +15,16 @@ layout = $(PLACE_ROUTE) -threads $(THREADS) -no_init -no_splash -exit -log $(2) 
 # Run a four-state simulation: $(1) file list, $(2) top, $(3) more words
 four_state_sim = $(SIMULATOR) sim --threads $(THREADS) --error-exit 1 -f $(1) --top $(2) $(3)
 
+# Write delay-free models of library cells: $(1) Liberty files, $(2) output
+cell_models = $(SYNTHESIS) models $(addprefix --lib ,$(1)) -o $(2)
+
+# Build a two-state simulation: $(1) files, $(2) top, $(3) build folder
+two_state_build = verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps --x-initial unique --x-assign unique \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --top-module $(2) -Mdir $(3) $(1)
+
+# Run a two-state simulation from a random start: $(1) build folder, $(2) top, $(3) seed, $(4) plusargs
+two_state_run = $(1)/V$(2) +verilator+rand+reset+2 +verilator+seed+$(3) $(4)
+
 # Run an equivalence job from its own folder: $(1) job file
 equiv_check = cd $(dir $(1)) && $(EQUIVALENCE) --config $(notdir $(1))
 
