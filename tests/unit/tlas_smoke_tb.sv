@@ -429,14 +429,19 @@ module tlas_smoke_tb;
   // Stimulus
 
   localparam logic [5:0] RETIRING_RAY = 6'd9;
+  localparam logic [5:0] SWEEP_RAY = 6'd20;
 
   logic [31:0]  value;
   logic [511:0] expected_node;
   int           accepted;
   int           miss_cycle;
   logic [31:0]  spills_before;
+  logic [31:0]  errors_before;
   int           stack_count;
   int           command_count;
+  int           record_accepted;
+  int           retired_cycle;
+  int           violations;
 
   initial begin
     rst_n = 1'b0;
@@ -571,6 +576,40 @@ module tlas_smoke_tb;
                     command_status[command_count], command_status[command_count + 1], command_status[command_count + 2]));
     register_read(8'h3C, value);
     check(value == spills_before, $sformatf("no spill after RETIRE (SPILLS %0d, before %0d)", value, spills_before));
+
+    // A ray record for a retiring ID is a counted violation and leaves the
+    // ID free after RETIRED. One in or after the RETIRED cycle is a new ray.
+    // The delays sweep the record over the RETIRE's completion.
+    $display("smoke: ray records around RETIRED");
+    register_read(8'h48, errors_before);
+    violations = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      send_ray(ray_with_id(SWEEP_RAY + 6'(delay)));
+      command_count = command_status.size();
+      send_command_at(1'b1, SWEEP_RAY + 6'(delay), 32'd0, accepted);
+      repeat (delay) @(negedge clk);
+      send_ray_at(ray_with_id(SWEEP_RAY + 6'(delay)), record_accepted);
+      while (command_status.size() < command_count + 1) @(posedge clk);
+      retired_cycle = command_cycle[command_count];
+      check(command_ray[command_count] == SWEEP_RAY + 6'(delay) && command_status[command_count] == 2'd3,
+            $sformatf("RETIRE of ray %0d answered RETIRED", SWEEP_RAY + 6'(delay)));
+      stack_count = stack_status.size();
+      send_stack(1'b1, SWEEP_RAY + 6'(delay), 32'd0);
+      while (stack_status.size() < stack_count + 1) @(posedge clk);
+      if (record_accepted < retired_cycle) begin
+        violations++;
+        check(stack_status[stack_count] == 2'd3,
+              $sformatf("record %0d cycles after RETIRE and %0d before RETIRED leaves the ID free (POP status %0d)",
+                        record_accepted - accepted, retired_cycle - record_accepted, stack_status[stack_count]));
+      end else begin
+        check(stack_status[stack_count] == 2'd1,
+              $sformatf("record %0d cycles after RETIRED starts a new ray (POP status %0d)",
+                        record_accepted - retired_cycle, stack_status[stack_count]));
+      end
+    end
+    register_read(8'h48, value);
+    check(violations > 1 && value - errors_before == 32'(violations),
+          $sformatf("ERRORS counts the %0d records before RETIRED (%0d)", violations, value - errors_before));
 
     if (failures == 0) begin
       $display("smoke: PASSED");
