@@ -220,7 +220,10 @@ module tlas_smoke_tb;
   logic [1:0]   pending_tag [$];
   logic [41:0]  pending_addr [$];
   int           pending_due [$];
+  bit           pending_held [$];
   int           l1_link_cycles;
+  bit           hold_next_write;
+  bit           release_writes;
 
   function automatic logic [511:0] l1_line(input logic [41:0] address);
     logic [511:0] line;
@@ -263,15 +266,58 @@ module tlas_smoke_tb;
         pending_tag.push_back(l1_req_tag);
         pending_addr.push_back(l1_req_addr);
         pending_due.push_back(cycle + L1_LATENCY);
+        pending_held.push_back(l1_req_write && hold_next_write);
+        if (l1_req_write) begin
+          hold_next_write = 1'b0;
+        end
       end
-      if (pending_due.size() != 0 && pending_due[0] <= cycle) begin
-        l1_rsp_valid <= 1'b1;
-        l1_rsp_tag <= pending_tag[0];
-        l1_rsp_data <= l1_line(pending_addr[0]);
-        l1_req_credit <= 1'b1;
-        void'(pending_tag.pop_front());
-        void'(pending_addr.pop_front());
-        void'(pending_due.pop_front());
+      if (release_writes) begin
+        foreach (pending_held[i]) pending_held[i] = 1'b0;
+      end
+
+      // Answer the oldest response that is due and not held
+      for (int i = 0; i < pending_due.size(); i++) begin
+        if (pending_due[i] <= cycle && !pending_held[i]) begin
+          l1_rsp_valid <= 1'b1;
+          l1_rsp_tag <= pending_tag[i];
+          l1_rsp_data <= l1_line(pending_addr[i]);
+          l1_req_credit <= 1'b1;
+          pending_tag.delete(i);
+          pending_addr.delete(i);
+          pending_due.delete(i);
+          pending_held.delete(i);
+          break;
+        end
+      end
+    end
+  end
+
+  // Check that no refill leaves while a spill of its ray is unacknowledged
+  bit          spill_open [4];
+  logic [5:0]  spill_open_ray [4];
+  int          refills_seen;
+
+  always @(posedge clk) begin
+    if (!l1_link_up) begin
+      foreach (spill_open[t]) spill_open[t] = 1'b0;
+    end else begin
+      if (l1_rsp_valid) begin
+        spill_open[l1_rsp_tag] = 1'b0;
+      end
+      if (l1_req_valid && l1_req_addr >= STACK_BASE && l1_req_addr < STACK_BASE + 42'h4000) begin
+        if (l1_req_write) begin
+          spill_open[l1_req_tag] = 1'b1;
+          spill_open_ray[l1_req_tag] = 6'((l1_req_addr - STACK_BASE) >> 8);
+        end else begin
+          refills_seen++;
+          foreach (spill_open[t]) begin
+            if (spill_open[t] && spill_open_ray[t] == 6'((l1_req_addr - STACK_BASE) >> 8)) begin
+              failures++;
+              $error("smoke: FAIL  refill of ray %0d sent while its spill with tag %0d is unacknowledged",
+                     spill_open_ray[t], t);
+            end
+          end
+        end
       end
     end
   end
@@ -430,6 +476,7 @@ module tlas_smoke_tb;
 
   localparam logic [5:0] RETIRING_RAY = 6'd9;
   localparam logic [5:0] SWEEP_RAY = 6'd20;
+  localparam logic [5:0] REFILL_RAY = 6'd40;
 
   logic [31:0]  value;
   logic [511:0] expected_node;
@@ -442,6 +489,7 @@ module tlas_smoke_tb;
   int           record_accepted;
   int           retired_cycle;
   int           violations;
+  int           refills_before;
 
   initial begin
     rst_n = 1'b0;
@@ -610,6 +658,31 @@ module tlas_smoke_tb;
     register_read(8'h48, value);
     check(violations > 1 && value - errors_before == 32'(violations),
           $sformatf("ERRORS counts the %0d records before RETIRED (%0d)", violations, value - errors_before));
+
+    // Spill block 0 with its acknowledgement held, spill block 1, and pop
+    // into a refill of block 1. The refill must wait for block 0.
+    $display("smoke: refill behind an unacknowledged spill of another block");
+    send_ray(ray_with_id(REFILL_RAY));
+    stack_count = stack_status.size();
+    hold_next_write = 1'b1;
+    for (int i = 0; i < 17; i++)
+      send_stack(1'b0, REFILL_RAY, 32'h0000_4000 + 32'(i));
+    send_stack(1'b1, REFILL_RAY, 32'd0);
+    refills_before = refills_seen;
+    send_stack(1'b1, REFILL_RAY, 32'd0);
+    repeat (60) @(posedge clk);
+    check(stack_status.size() == stack_count + 18 && refills_seen == refills_before,
+          $sformatf("refill waits for the held spill (%0d responses, %0d refills)",
+                    stack_status.size() - stack_count, refills_seen - refills_before));
+    @(negedge clk);
+    release_writes = 1'b1;
+    @(negedge clk);
+    release_writes = 1'b0;
+    while (stack_status.size() < stack_count + 19) @(posedge clk);
+    check(stack_status[stack_count + 17] == 2'd0 && stack_pointer[stack_count + 17] == 32'h0000_4010,
+          $sformatf("POP returns the word's last pointer %08x", stack_pointer[stack_count + 17]));
+    check(stack_status[stack_count + 18] == 2'd0 && stack_pointer[stack_count + 18] == 32'h0000_400F,
+          $sformatf("POP after the refill returns %08x", stack_pointer[stack_count + 18]));
 
     if (failures == 0) begin
       $display("smoke: PASSED");
