@@ -106,6 +106,32 @@ check-floorplan: $(BUILD)/1_floorplan.def $(BUILD)/2_place.def
 	python3 flow/check_floorplan.py --def $(BUILD)/2_place.def --settings flow/floorplan.tcl flow/settings.tcl \
 	  --chains $(BUILD)/scan_chains.txt --placed
 
+# Scan shift simulation through every chain of the layout's netlist
+SCAN_STAGE ?= 5_eco
+SCAN_DIR := $(BUILD)/scan
+SCAN_SEED ?= 1
+SCAN_LIBS = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+SCAN_FILES = $(SCAN_DIR)/cells.v tests/scan/clock_gates.sv $(wildcard tb/macros/*.sv) $(SCAN_DIR)/$(SCAN_STAGE).v \
+  tests/scan/tlas_scan_tb.sv
+
+.PHONY: scan-sim
+scan-sim: $(SCAN_DIR)/$(SCAN_STAGE).v $(BUILD)/scan_chains.txt
+	@echo "scan-sim: cell models"
+	$(call cell_models,$(SCAN_LIBS),$(SCAN_DIR)/cells.v) > $(SCAN_DIR)/cells.log 2>&1
+	@echo "scan-sim: building the bench, log $(SCAN_DIR)/build.log"
+	$(call two_state_build,$(SCAN_FILES),tlas_scan_tb,$(SCAN_DIR)/obj) > $(SCAN_DIR)/build.log 2>&1 \
+	  || (tail -n 20 $(SCAN_DIR)/build.log; echo "scan-sim FAIL: the bench did not build"; exit 1)
+	$(call two_state_run,$(SCAN_DIR)/obj,tlas_scan_tb,$(SCAN_SEED),+chains=$(BUILD)/scan_chains.txt) \
+	  2>&1 | tee $(SCAN_DIR)/run.log
+	@grep -q "^scan-sim PASS" $(SCAN_DIR)/run.log \
+	  || { grep -q "^scan-sim FAIL" $(SCAN_DIR)/run.log || echo "scan-sim FAIL: no verdict, see $(SCAN_DIR)/run.log"; exit 1; }
+
+$(SCAN_DIR)/$(SCAN_STAGE).v: $(BUILD)/$(SCAN_STAGE).odb flow/write_netlist.tcl
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan-sim: netlist of $(SCAN_STAGE)"
+	NETLIST_STAGE=$(SCAN_STAGE) NETLIST_FILE=$@ $(call layout,flow/write_netlist.tcl,$(SCAN_DIR)/netlist.log)
+
 clean:
 	rm -rf $(BUILD)
 
