@@ -1,7 +1,8 @@
 # Tool commands
 
-# Pin the thread count so that runs repeat
+# Pin the thread counts so that runs repeat
 THREADS := 4
+LAYOUT_THREADS := 8
 SLICES ?= 3
 
 SYNTHESIS := gatesyn
@@ -10,7 +11,7 @@ SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
 # Run an OpenROAD-style script: $(1) script, $(2) log
-layout = $(PLACE_ROUTE) -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1)
+layout = $(PLACE_ROUTE) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit -log $(2) $(1)
 
 # Run a four-state simulation: $(1) file list, $(2) top, $(3) more words
 four_state_sim = $(SIMULATOR) sim --threads $(THREADS) --error-exit 1 -f $(1) --top $(2) $(3)
