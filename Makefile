@@ -132,6 +132,16 @@ $(SCAN_DIR)/$(SCAN_STAGE).v: $(BUILD)/$(SCAN_STAGE).odb flow/write_netlist.tcl
 	@echo "scan-sim: netlist of $(SCAN_STAGE)"
 	NETLIST_STAGE=$(SCAN_STAGE) NETLIST_FILE=$@ $(call layout,flow/write_netlist.tcl,$(SCAN_DIR)/netlist.log)
 
+# Targets that the sign-off command does not measure, on the final layout
+TARGETS_STAGE ?= 5_eco
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+.PHONY: targets
+targets: $(BUILD)/$(TARGETS_STAGE).odb
+	@mkdir -p $(LOGS)
+	TARGETS_STAGE=$(TARGETS_STAGE) SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics \
+	  $(call layout,flow/check_targets.tcl,$(LOGS)/targets.log)
+
 clean:
 	rm -rf $(BUILD)
 
