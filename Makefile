@@ -142,6 +142,22 @@ targets: $(BUILD)/$(TARGETS_STAGE).odb
 	TARGETS_STAGE=$(TARGETS_STAGE) SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics \
 	  $(call layout,flow/check_targets.tcl,$(LOGS)/targets.log)
 
+# Four-state simulation of the RTL: no control output unknown after reset
+XPROP_DIR := $(BUILD)/xprop
+# The bench waits on handshakes, so a hang is cut off and fails.
+XPROP_SECONDS ?= 1200
+
+.PHONY: xprop
+xprop:
+	@mkdir -p $(XPROP_DIR)
+	@echo "xprop: tests/xprop/tlas_xprop_tb.sv on the RTL, log $(XPROP_DIR)/run.log"
+	@rm -f $(XPROP_DIR)/status
+	(timeout $(XPROP_SECONDS) $(call four_state_sim,tests/xprop/tlas_xprop_tb.f,tlas_xprop_tb,--timescale 1ns/1ps --seed 1); echo $$? > $(XPROP_DIR)/status) 2>&1 \
+	  | tee $(XPROP_DIR)/run.log
+	@test "$$(cat $(XPROP_DIR)/status 2>/dev/null)" = 0 && grep -q "^XPROP PASS" $(XPROP_DIR)/run.log \
+	  || { echo "xprop FAIL: exit $$(cat $(XPROP_DIR)/status 2>/dev/null), see $(XPROP_DIR)/run.log"; exit 1; }
+	@echo "xprop PASS"
+
 clean:
 	rm -rf $(BUILD)
 
