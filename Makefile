@@ -158,6 +158,37 @@ xprop:
 	  || { echo "xprop FAIL: exit $$(cat $(XPROP_DIR)/status 2>/dev/null), see $(XPROP_DIR)/run.log"; exit 1; }
 	@echo "xprop PASS"
 
+# Sign-off from a clean checkout, outside CI: the flow to GDS with the ECO, the
+# sign-off command, then the project's own checks on the final layout. Only
+# SIGNOFF PASS counts, because an open item is still a miss.
+SIGNOFF_SUMMARY ?= build/signoff/summary.txt
+FINAL_NETLIST := $(VIEWS)/$(DESIGN).v
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
+	@: > $(SIGNOFF_SUMMARY)
+	@step() { name=$$1; shift; echo "signoff: $$name"; start=$$(date +%s); \
+	  if "$$@"; then verdict=PASS; else verdict=FAIL; fi; \
+	  printf '%-16s %s %6d s\n' $$name $$verdict $$(( $$(date +%s) - start )) >> $(SIGNOFF_SUMMARY); \
+	  test $$verdict = PASS; }; \
+	skipped() { for name in "$$@"; do printf '%-16s FAIL not run, the flow failed\n' $$name >> $(SIGNOFF_SUMMARY); done; }; \
+	if step flow $(MAKE) synth floorplan place cts route eco gds picture views; then \
+	  step sign-off sh -c 'signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	    tail -n 1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"'; \
+	  step scan-sim $(MAKE) scan-sim; \
+	  step targets $(MAKE) targets; \
+	  step check-floorplan $(MAKE) check-floorplan; \
+	  step equiv $(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST); \
+	else \
+	  skipped sign-off scan-sim targets check-floorplan equiv; \
+	fi; \
+	step xprop $(MAKE) xprop; \
+	echo "signoff: summary"; \
+	cat $(SIGNOFF_SUMMARY); \
+	if grep -q " FAIL" $(SIGNOFF_SUMMARY); then echo "signoff: FAIL"; exit 1; fi; \
+	echo "signoff: PASS"
+
 clean:
 	rm -rf $(BUILD)
 
