@@ -209,3 +209,27 @@ CI_DIR := build/ci
 .PHONY: bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(CI_DIR)/bench
+
+# Continuous integration: function checks, the flow at full size as far as it
+# goes, the early sign-off on the placed layout, the flow gate and the proof
+# that the flow's last netlist equals the RTL
+CI_STAGES ?= floorplan place cts
+CI_LAST ?= 3_cts
+
+.PHONY: ci
+ci:
+	@echo "ci: reference model"
+	python3 model/test_model.py
+	@echo "ci: lock, design, bench and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/function
+	@echo "ci: flow through $(CI_LAST)"
+	$(MAKE) synth $(CI_STAGES)
+	$(MAKE) check-floorplan
+	@echo "ci: flow gate"
+	python3 flow/ci_gate.py --reports $(BUILD)/reports --pending signoff/pending --stage $(CI_LAST)
+	@echo "ci: equivalence of the $(CI_LAST) netlist"
+	$(MAKE) $(SCAN_DIR)/$(CI_LAST).v SCAN_STAGE=$(CI_LAST)
+	$(MAKE) equiv EQUIV_NETLIST=$(SCAN_DIR)/$(CI_LAST).v
+	@echo "ci: early sign-off on the placed layout"
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out $(CI_DIR)/early
+	@echo "ci: done"
