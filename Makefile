@@ -233,3 +233,13 @@ ci:
 	@echo "ci: early sign-off on the placed layout"
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out $(CI_DIR)/early
 	@echo "ci: done"
+
+# Small picture for the README, from the newest stage reached
+README_STAGE ?= 3_cts
+
+.PHONY: readme-picture
+readme-picture: $(BUILD)/$(README_STAGE).def flow/picture.tcl
+	@mkdir -p $(LOGS)
+	PICTURE_STAGE=$(README_STAGE) PICTURE_FILE=$(BUILD)/readme_full.png openroad -no_splash -exit flow/picture.tcl \
+	  > $(LOGS)/readme_picture.log 2>&1
+	convert $(BUILD)/readme_full.png -resize 50% -colors 64 doc/images/tlas_$(subst 3_,,$(README_STAGE)).png

@@ -1,0 +1,82 @@
+Trapani-TLAS integration notes
+==============================
+
+You place ``tlas`` once per SM as a hard macro. This page lists what the SM
+integration needs beyond the interface document. Figures that rest on a layout
+run name it; the block is not yet routed, so the views below are planned and not
+delivered.
+
+Hand-off views
+--------------
+
+=================== ============================== ==================================
+view                file                           made by
+=================== ============================== ==================================
+layout              ``build/tlas/tlas.gds``        ``make gds``
+abstract            ``build/tlas/views/tlas.lef``  ``make views``
+timing at SS and FF ``build/tlas/views/tlas_ss.lib``, ``make views``
+                    ``tlas_ff.lib``
+netlist             ``build/tlas/views/tlas.v``    ``make views``
+parasitics          ``build/tlas/views/tlas.spef`` ``make views``
+constraints         ``constraints/tlas_func.sdc``, committed
+                    ``tlas_shift.sdc``
+=================== ============================== ==================================
+
+The timing views are written from a session with one corner loaded, and from
+constraints without the driving-cell lines, so that the fast view carries the
+fast clock-to-output and no driver delay is counted twice at the top.
+
+Pins and edges
+--------------
+
+=========================================== =======
+interface                                   edge
+=========================================== =======
+``trv_*`` (rays, node lookups, stack,       west
+commands, ``trv_link_up``)
+``l1_*`` and ``tex_in_data``                north
+``tex_out_data``                            south
+``blas_*``                                  east
+``reg_*``, ``scan_*``, ``test_mode``        east, south-east corner
+``clk``, ``rst_n``                          south, centre
+=========================================== =======
+
+The pass-through bus enters and leaves in the same x range, so the neighbouring
+block's wires need no detour. Signals use M2 to M7 and the supply straps M8 and
+M9, so you can route over the block on M8 and M9 only where your grid joins
+its straps.
+
+Clocks and resets
+-----------------
+
+``clk`` is 0.680 ns and ``reg_clk`` 4.0 ns, asynchronous to each other. In shift
+mode both run at 5.0 ns on the same edge. The block's clock tree has an insertion
+delay of 386 to 480 ps at SS (run 05), and the port budgets count from the mean
+arrival at the registers, so you balance your own tree to that mean.
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released inside the
+block. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at
+least 4 ``reg_clk`` cycles. Either can be pulsed alone. The three link outputs
+fall while the core is in reset, and the partners must follow the link rules of
+the interface document, which include returning their full credit counts when
+the link rises.
+
+Power
+-----
+
+The specification's static drop limit is 3% of the supply on each rail for the
+whole chip. In a hierarchy the drops of the levels add, so you must give the
+block its share of that limit and feed its M9 straps with at most the rest.
+The block's own drop was estimated at 3.1% on VDD and 2.8% on VSS on the
+six-slice placement with 10% activity and the straps fed along their length,
+which already uses the whole limit. This figure is an estimate and is open.
+
+Test
+----
+
+The block has 8 scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``,
+stitched by placement. The ``reg_clk`` flops sit at the end of chain 7 behind a
+lockup latch. Drive ``scan_en`` and ``test_mode`` high for shift. With
+``test_mode`` high, the reset synchronizers pass the reset pins straight
+through. Every chain ends on a scan flop's inverting output, so a chain with an
+odd number of flops inverts its data.
