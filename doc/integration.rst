@@ -9,18 +9,21 @@ delivered.
 Hand-off views
 --------------
 
-=================== ============================== ==================================
-view                file                           made by
-=================== ============================== ==================================
-layout              ``build/tlas/tlas.gds``        ``make gds``
-abstract            ``build/tlas/views/tlas.lef``  ``make views``
-timing at SS and FF ``build/tlas/views/tlas_ss.lib``, ``make views``
-                    ``tlas_ff.lib``
-netlist             ``build/tlas/views/tlas.v``    ``make views``
-parasitics          ``build/tlas/views/tlas.spef`` ``make views``
-constraints         ``constraints/tlas_func.sdc``, committed
-                    ``tlas_shift.sdc``
-=================== ============================== ==================================
+Views are built into ``build/tlas/`` (``views/`` below it for the abstract,
+timing, netlist and parasitics).
+
+=================== =================================== ==============
+view                file                                made by
+=================== =================================== ==============
+layout              ``tlas.gds``                        ``make gds``
+abstract            ``views/tlas.lef``                  ``make views``
+timing at SS        ``views/tlas_ss.lib``               ``make views``
+timing at FF        ``views/tlas_ff.lib``               ``make views``
+netlist             ``views/tlas.v``                    ``make views``
+parasitics          ``views/tlas.spef``                 ``make views``
+constraints         ``constraints/tlas_func.sdc``,      committed
+                    ``constraints/tlas_shift.sdc``
+=================== =================================== ==============
 
 The timing views are written from a session with one corner loaded, and from
 constraints without the driving-cell lines, so that the fast view carries the
