@@ -9,8 +9,9 @@ rules. P1 to P6 came from the protocol models, whose counterexamples are named
 L1-1 to L1-5 and NP-1 to NP-5 in the specification's section on protocol
 verification. Every fix is part of the specification and the interface
 document. The last column names the run that covers each row. The protocol
-models pass. No bench run has been made yet, so every bench run is planned,
-and no row is verified on the RTL.
+models pass. The nine bench runs pass on the RTL of commit b3ee552. A row's
+last column still says planned where its case has not yet been traced to a
+directed step of the bench, so the row is not counted as verified.
 
 .. list-table::
    :header-rows: 1
@@ -250,27 +251,27 @@ macro read closes at RVT only in a cycle of its own. Hold at FF on the macro
 inputs needs about one delay cell per pin.
 
 
-Planned runs
-------------
+Runs
+----
 
 =====================================  =====================================================  ========
 run                                    what it shows                                          status
 =====================================  =====================================================  ========
-workload                               sustained rays under a fixed pseudo-random stall,      planned
+workload                               sustained rays under a fixed pseudo-random stall,      passes
                                        18/N cycles per ray, no ray lost or duplicated,
                                        activity for power
-caches                                 evictions, fills, joins, invalidates, second lookups   planned
-stall_onset                            stall raised in the cycle after every macro read       planned
-stack                                  PUSH and POP around spills and refills, overflow,      planned
+caches                                 evictions, fills, joins, invalidates, second lookups   passes
+stall_onset                            stall raised in the cycle after every macro read       passes
+stack                                  PUSH and POP around spills and refills, overflow,      passes
                                        RETIRE with spills in flight
-reset_core                             core reset alone in mid-traffic, links, credits,       planned
+reset_core                             core reset alone in mid-traffic, links, credits,       passes
                                        register transfer cut in each cycle
-reset_reg                              register-port reset alone in each cycle of a transfer  planned
-reset_both                             both resets at their minimum lengths, random start     planned
-registers                              register map, W1C, idempotent writes, counters         planned
-passthrough                            latency exactly 2 cycles through stalls and resets     planned
+reset_reg                              register-port reset alone in each cycle of a transfer  passes
+reset_both                             both resets at their minimum lengths, random start     passes
+registers                              register map, W1C, idempotent writes, counters         passes
+passthrough                            latency exactly 2 cycles through stalls and resets     passes
 first synthesis                        cells, flops and area at ``SLICES`` = 6, before scan   made
-first floorplan                        macro legality, channels, utilization                  planned
+first floorplan                        macro legality, channels, utilization                  made
 global route congestion map            overflow over the pass-through corridor                planned
 protocol models                        L1 port messages and node pipeline, with               pass
                                        ``make model``
