@@ -7,6 +7,8 @@
     "rtl/tlas_sram_256x128.sv",
     "rtl/tlas_sram_256x32.sv",
     "rtl/tlas_sram_64x256.sv",
+    "rtl/tlas_fma_recode.sv",
+    "rtl/tlas_fma_core.sv",
     "rtl/tlas_fma.sv",
     "rtl/tlas_fma_slice.sv",
     "rtl/tlas_transform.sv",
