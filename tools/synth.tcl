@@ -16,14 +16,16 @@ file mkdir $out
 set_thread_count [setting THREADS 4]
 puts "synthesis: $top with SLICES=$slices into $out"
 
-# Read the slow corner, RVT first
-# The first library sets the units (ps, fF) and holds the clock gate that the
-# source names. Flops may still take LVT, whose SEQ library has the same scan
-# twins.
+# Read the slow corner, LVT first
+# LVT sets the units and gives the flops. RVT takes every path with time to
+# spare, since it has the same footprint and leaks less. SLVT is free for the
+# latest paths. It took 7% of the cells here, 9% after placement and 6% after
+# the clock tree, which leaves the layout's repair room under the
+# specification's 28%.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set libraries {}
-foreach vt [setting SYNTH_VTS {RVT LVT}] {
+foreach vt [setting SYNTH_VTS {LVT RVT SLVT}] {
   lappend libraries \
     $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
@@ -46,7 +48,7 @@ close $list
 
 # Read the layers and cells for the wire estimate
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt [setting SYNTH_VTS {RVT LVT}] {
+foreach vt [setting SYNTH_VTS {LVT RVT SLVT}] {
   read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
 }
 foreach macro $macros {
@@ -60,6 +62,16 @@ flow_source $platform/setRC.tcl
 # the asynchronous reset synchronizers, which the chains leave out.
 set_dont_use {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 unset_dont_use ICGx1_ASAP7_75t_R
+
+# Keep flops at LVT
+# Their scan twins add about 22 ps of setup and clock-to-output at RVT and
+# 14 ps at LVT, and an LVT flop is about 20 ps faster to its output.
+set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+
+# Bar the full adder cell
+# FAx1 is slow at SS (up to 90 ps a stage in the multiplier trees), so the
+# trees are built of plain gates. HAxp5 is already barred above.
+set_dont_use {FAx1_*}
 
 # Read the design
 set parameters {}
@@ -93,6 +105,20 @@ read_sdc -read_dir /opt/signoff $sdc
 # its depth behind the clock gates is estimated.
 set_clock_latency 1 [all_clocks]
 
+# Build against 140 ps of setup uncertainty instead of 20
+# The margin covers what the estimate does not see: the scan flops, wires
+# after placement and the derated tree. Synthesis at 20 ps met the clock by its
+# estimate but missed by 160 ps after placement; at 140 ps the placed design
+# met it. At 180 ps the clock is out of reach, and synthesis then relaxes every
+# path (the placed design missed by 95 ps).
+set_clock_uncertainty -setup 140 [all_clocks]
+
+# Give paths to outputs 120 ps of it back
+# Their budgets are the specification's, and the reset to l1_req_valid could
+# not meet them with the whole margin, which put the clock out of reach and
+# left a placed miss of 178 ps elsewhere.
+set_path_margin -120 -to [all_outputs]
+
 # Build
 puts "synthesis: building"
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
@@ -112,6 +138,11 @@ set counts [dict create]
 foreach kind {cells flops clock_gates macros logic RVT LVT SLVT} {
   dict set counts $kind 0
 }
+foreach kind {flops clock_gates logic} {
+  foreach vt {RVT LVT SLVT} {
+    dict set counts ${kind}_$vt 0
+  }
+}
 set area 0.0
 foreach cell [get_cells *] {
   set name [get_property $cell ref_name]
@@ -122,17 +153,21 @@ foreach cell [get_cells *] {
   }
   set area [expr {$area + [get_property $cell area]}]
   if {[string match ICG* $name]} {
-    dict incr counts clock_gates
+    set kind clock_gates
   } elseif {[string match DFF* $name]} {
-    dict incr counts flops
+    set kind flops
   } else {
-    dict incr counts logic
+    set kind logic
   }
+  dict incr counts $kind
   switch -glob -- $name {
-    *_ASAP7_75t_SL { dict incr counts SLVT }
-    *_ASAP7_75t_L { dict incr counts LVT }
-    *_ASAP7_75t_R { dict incr counts RVT }
+    *_ASAP7_75t_SL { set vt SLVT }
+    *_ASAP7_75t_L { set vt LVT }
+    *_ASAP7_75t_R { set vt RVT }
+    default { set vt other }
   }
+  dict incr counts $vt
+  dict incr counts ${kind}_$vt
 }
 set standard [expr {[dict get $counts cells] - [dict get $counts macros]}]
 set report [open $out/synth_counts.txt w]
