@@ -23,16 +23,17 @@ check() {
 }
 
 # Build and run the FMA testbench on the model's vectors, then on random operands
+# The clock gates run on the kit's own cell model, read in place.
 echo "unit: building tlas_fma_tb"
 verilator --binary --timing -j "$jobs" $lint --top-module tlas_fma_tb -Mdir "$build/fma" \
-    tests/unit/tlas_fp32_reference.sv rtl/tlas_fma_recode.sv rtl/tlas_fma_core.sv rtl/tlas_fma.sv tests/unit/tlas_fma_tb.sv > "$build/fma_build.log" 2>&1
+    "$icg_model" tests/unit/tlas_fp32_reference.sv rtl/tlas_clock_gate.sv rtl/tlas_fma_recode.sv rtl/tlas_fma_core.sv \
+    rtl/tlas_fma.sv tests/unit/tlas_fma_tb.sv > "$build/fma_build.log" 2>&1
 "$build/fma/Vtlas_fma_tb" +verilator+seed+1 +vectors=tests/cases/fma_vectors.hex +count=20000 | tee "$build/fma_vectors.log"
 check "fma vectors" "$build/fma_vectors.log"
 "$build/fma/Vtlas_fma_tb" +verilator+seed+2 +count=300000 | tee "$build/fma_random.log"
 check "fma random" "$build/fma_random.log"
 
 # Build and run the transform testbench at the smallest, planned and largest slice counts
-# The clock gates run on the kit's own cell model, read in place.
 for slices in 3 6 9; do
     echo "unit: building tlas_transform_tb with $slices slices"
     verilator --binary --timing -j "$jobs" $lint -GSLICES="$slices" --top-module tlas_transform_tb -Mdir "$build/transform_$slices" \
