@@ -68,7 +68,9 @@ Units
 |                              |                                      | refill over L1                                  |
 +------------------------------+--------------------------------------+-------------------------------------------------+
 | transform                    | ``tlas_transform``,                  | broadcast to ``SLICES`` FMA slices,             |
-|                              | ``tlas_fma_slice``, ``tlas_fma``     | object-space record assembly                    |
+|                              | ``tlas_fma_slice``, ``tlas_fma``,    | object-space record assembly                    |
+|                              | ``tlas_fma_recode``,                 |                                                 |
+|                              | ``tlas_fma_core``                    |                                                 |
 +------------------------------+--------------------------------------+-------------------------------------------------+
 | L1 port                      | ``tlas_l1_port``                     | arbiter of four clients, credits, tags,         |
 |                              |                                      | response buffer                                 |
@@ -491,7 +493,7 @@ cycles. The FMA was planned in 4 to 5 stages and is built with L = 6, the
 most the frame allows, so a chain never waits but has no cycle to spare.
 
 A slice loads its operand registers (384-bit matrix plus 224-bit ray operand,
-608 bits) from the broadcast bus once per ray, behind a clock gate. With N
+608 bits) from the broadcast bus once per ray, behind clock gates. With N
 slices started on distinct cycles, the unit completes N rays every 18 unstalled
 cycles. Completions fall on distinct cycles, so the east port sends at most one
 record per cycle.
@@ -506,6 +508,30 @@ credit.
 ``tlas_fma`` has the ports ``clk``, ``stall``, ``reset``, ``in_valid``,
 ``a``, ``b``, ``c`` (32 bits each), ``out_valid`` and ``result`` (32 bits),
 with a fixed latency L (at most 6) in unstalled cycles.
+
+Inside a slice the FMA is split in two. ``tlas_fma_recode`` turns the fetched
+operands a and b into the radix-4 Booth digits of b, the multiplicand, the
+product's exponent and its class, which the slice's issue register holds, and
+``tlas_fma_core`` runs the six stages from there, with c taken from the issue
+register or from the chain's previous result. ``tlas_fma`` is the two back to
+back. Each stage sits behind a clock gate of its own, opened by ``!stall`` or
+reset. The work is spread as follows:
+
+==============  ================================================================
+Cycle           Work
+==============  ================================================================
+fetch (slice)   one-hot operand select, Booth recoding, exponent sum
+stage 1         partial products, two carry-save levels (13 to 6 rows), addend
+                unpack, alignment distance
+stage 2         three carry-save levels (6 to 2 rows), addend shift and
+                inversion, merge with the addend, addend sticky bit
+stage 3         50-bit carry-propagate add, increment of the addend's upper part
+stage 4         negation by prefix OR, leading and trailing zero counts, zero
+                test, overflow bounds
+stage 5         normalizing shift, exponent adjustment and range checks,
+                rounding sticky bit
+stage 6         rounding to nearest even, special results, packing
+==============  ================================================================
 
 
 L1 port
