@@ -21,6 +21,8 @@ a record of its own below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 05  | ff8607e| 3       | 108626| cts     | -138.1 | -193.5 | 1.0    |          |       | 16562.6  | 65.3  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 06  | 79c8e81| 3       | 105125| cts     | +3.7   | +26.6  | 10.0   |          |       | 16300.4  | 64.5  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
@@ -28,7 +30,8 @@ uncommitted changes and no commit rebuilds them exactly.
 
 No run has reached global or detailed routing on the full netlist, so the
 overflow, DRC and routed columns are empty. Runs 01 and 02 come from the
-first placement, runs 03 to 05 from the flow with the per-stage summaries.
+first placement, runs 03 to 05 from the flow with the per-stage summaries, and
+run 06 from CI on a clean checkout.
 
 Records
 -------
@@ -37,5 +40,7 @@ Records
   slice count went to three.
 * `02_reset_bounds_after_tree.rst`: the clock tree run in which the reset-pin
   bounds broke timing repair.
-* `05_three_slices_cts.rst`: the clock tree at three slices, the state at the
-  last landing.
+* `05_three_slices_cts.rst`: the clock tree at three slices, before the
+  synthesis and constraint changes.
+* `06_lvt_first_cts.rst`: the clock tree met after LVT-first synthesis and the
+  constraint fixes.
