@@ -38,3 +38,12 @@ this stage is proved equal to the RTL with scan_en held at 0 (33 s).
 Routing has not been run. The 3.7 ps of setup margin is small against the
 difference that routing and extraction make, so the next run must show whether
 the routed design still meets it.
+
+Run 07, on commit 0037ed1, followed a change of the transform's side queue
+into a packed array and the constraints' bounds on the register port crossings
+in both modes. It places at -4.6 ps but misses after the tree: clk by 35.5 ps
+on trv_cmd_valid into the ray table's command entry, where the 270 ps input
+budget meets a chain of repair inverters and a capture clock 59 ps earlier than
+the mean arrival, and the stall group by 10.2 ps from the west stall copy to
+trv_ray_ready. Both are port paths that the tree's skew now costs, and they are
+listed in signoff/pending.

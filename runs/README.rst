@@ -23,6 +23,8 @@ a record of its own below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 06  | 79c8e81| 3       | 105125| cts     | +3.7   | +26.6  | 10.0   |          |       | 16300.4  | 64.5  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 07  | 0037ed1| 3       | 104791| cts     | -35.5  | -10.2  | 10.0   |          |       | 16297.2  | 64.5  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
@@ -31,7 +33,7 @@ uncommitted changes and no commit rebuilds them exactly.
 No run has reached global or detailed routing on the full netlist, so the
 overflow, DRC and routed columns are empty. Runs 01 and 02 come from the
 first placement, runs 03 to 05 from the flow with the per-stage summaries, and
-run 06 from CI on a clean checkout.
+runs 06 and 07 from CI on clean checkouts.
 
 Records
 -------
@@ -43,4 +45,4 @@ Records
 * `05_three_slices_cts.rst`: the clock tree at three slices, before the
   synthesis and constraint changes.
 * `06_lvt_first_cts.rst`: the clock tree met after LVT-first synthesis and the
-  constraint fixes.
+  constraint fixes, and what run 07 changed.
