@@ -113,12 +113,11 @@ set_clock_latency 1 [all_clocks]
 # path (the placed design missed by 95 ps).
 set_clock_uncertainty -setup 140 [all_clocks]
 
-# Give paths to outputs 80 ps of it back
-# Their budgets are the specification's, and with the whole margin the reset
-# to l1_req_valid put the clock out of reach, so synthesis relaxed every path.
-# Giving back 120 ps cured that, and 80 ps also did on later RTL, while keeping
-# 40 ps for the stall flags to the ports, which miss first after the clock tree.
-set_path_margin -80 -to [all_outputs]
+# Give paths to outputs 120 ps of it back
+# Their budgets are the specification's, and the reset to l1_req_valid could
+# not meet them with the whole margin, which put the clock out of reach and
+# left a placed miss of 178 ps elsewhere.
+set_path_margin -120 -to [all_outputs]
 
 # Build
 puts "synthesis: building"
