@@ -24,4 +24,6 @@ tb/macros/fakeram_256x128.sv
 tb/macros/fakeram7_256x32.sv
 tb/macros/fakeram7_64x256.sv
 tests/unit/ICGx1_ASAP7_75t_R.sv
+tests/unit/INVx1_ASAP7_75t_R.sv
+tests/unit/AO22x1_ASAP7_75t_R.sv
 tests/xprop/tlas_xprop_tb.sv
