@@ -87,6 +87,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep the reset bypass cells as instantiated
+# A mux that synthesis builds can keep a consensus term, through which the
+# reset pin reaches the core reset in functional mode as well.
+set_dont_touch [get_cells -hierarchical *u_bypass*]
+
 # Gate register enables with the kit's clock gate
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
@@ -98,6 +103,13 @@ if {$extra ne ""} {
 
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc
+
+# Bound the core reset pin to reg_ack like reg_ack's other paths
+# With test_mode held at 0, the pin's path through the register port's reset
+# bypass cell is blocked in the layout and sign-off timers, which need no bound,
+# but the synthesis estimate times it under the core cycle alone. The bound adds
+# the 2000 ps output budget of reg_ack to the core cycle.
+set_max_delay 2680 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports reg_ack]
 
 # Count port delays from the registers' clock edge, as sign-off does
 # The budgets hold against the mean clock arrival at the registers, not
