@@ -79,6 +79,13 @@ rises the traversal unit sends its rays again.
 Reset behaviour by port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+The table holds from the first rising clk edge with ``rst_n`` low. Before
+that edge after power-up, the registered outputs (valids, readies, links
+and the pass-through bus) can hold any value, because the core's registers
+reset synchronously. Hold the partners in reset, or have them ignore the block,
+until that edge. ``reg_ack`` is low from the moment ``rst_n`` is low, and from the
+first rising reg_clk edge with ``reg_rst_n`` low.
+
 ===========================================  ================================  ==============================
 port                                         in core reset                     in register-port reset
 ===========================================  ================================  ==============================
