@@ -210,28 +210,40 @@ CI_DIR := build/ci
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(CI_DIR)/bench
 
-# Continuous integration: function checks, the flow at full size as far as it
-# goes, the early sign-off on the placed layout, the flow gate and the proof
-# that the flow's last netlist equals the RTL
-CI_STAGES ?= floorplan place cts
-CI_LAST ?= 3_cts
+# Continuous integration: the flow at full size through routing and the ECO,
+# the early sign-off on the placed layout, the flow gate, the proof that the
+# flow's last netlist equals the RTL, and the function checks
+# The early sign-off runs beside the later stages, because it needs only the
+# placed layout and takes longest.
+CI_LAST ?= 5_eco
 
 .PHONY: ci
 ci:
 	@echo "ci: reference model"
 	python3 model/test_model.py
-	@echo "ci: lock, design, bench and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/function
-	@echo "ci: flow through $(CI_LAST)"
-	$(MAKE) synth $(CI_STAGES)
+	@echo "ci: flow through placement"
+	$(MAKE) synth floorplan place
 	$(MAKE) check-floorplan
+	@mkdir -p $(CI_DIR)
+	@echo "ci: early sign-off on the placed layout, log $(CI_DIR)/early.log"
+	@rm -f $(CI_DIR)/early.status
+	(signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out $(CI_DIR)/early > $(CI_DIR)/early.log 2>&1; \
+	  echo $$? > $(CI_DIR)/early.status) &
+	@echo "ci: flow through $(CI_LAST)"
+	$(MAKE) cts route eco
 	@echo "ci: flow gate"
 	python3 flow/ci_gate.py --reports $(BUILD)/reports --pending signoff/pending --stage $(CI_LAST)
+	@echo "ci: own checks on bad inputs"
+	tests/checks/bad_inputs.sh $(BUILD) $(CI_LAST)
 	@echo "ci: equivalence of the $(CI_LAST) netlist"
 	$(MAKE) $(SCAN_DIR)/$(CI_LAST).v SCAN_STAGE=$(CI_LAST)
 	$(MAKE) equiv EQUIV_NETLIST=$(SCAN_DIR)/$(CI_LAST).v
-	@echo "ci: early sign-off on the placed layout"
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out $(CI_DIR)/early
+	@echo "ci: lock, design, bench and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/function
+	@echo "ci: waiting for the early sign-off"
+	@while [ ! -s $(CI_DIR)/early.status ]; do sleep 20; done
+	@cat $(CI_DIR)/early.log
+	@test "$$(cat $(CI_DIR)/early.status)" = 0 || { echo "ci: the early sign-off failed"; exit 1; }
 	@echo "ci: done"
 
 # Small picture for the README, from the newest stage reached

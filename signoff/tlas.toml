@@ -37,3 +37,61 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement, so the RTL ties scan_out low"
+
+# lockup latch ahead of the reg_clk flops in chain 7
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch holds chain 7's data for half a cycle where the chain passes from clk flops to the reg_clk flops"
+
+# register byte address
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is not decoded"
+
+# end of scan chain 7
+[[crossing]]
+scheme = "other"
+from = ["u_csr.*"]
+to = ["scan_out"]
+reason = "chain 7 ends on a reg_clk flop of the register port, and scan_out carries data only in shift mode, where both clocks are one shift clock"
+
+# register port handshake levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request_level", "u_csr.ack_level"]
+reason = "the request level into the core and the acknowledge level back, each into a two-flop synchronizer"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset pin is asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "the register port reset pin is asserted asynchronously and released through its reset synchronizer"
+
+# core reset into the register port
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the synchronized core reset is released into reg_clk through a second reset synchronizer"
+
+# held register port fields
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.held_address", "u_csr.held_wdata", "u_csr.held_write"]
+reason = "the fields are held while the request level is high, and the core reads them only after its synchronized request"
+
+# held read data
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.core_rdata"]
+to = ["u_csr.reg_rdata"]
+reason = "the core holds the read data from its acknowledge on, and reg_clk loads it only after the synchronized acknowledge"

@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# Own checks on bad inputs
+
+set -u
+build=${1:-build/tlas}
+stage=${2:-5_eco}
+work=$(mktemp -d /tmp/tlas-bad-inputs.XXXXXX)
+failures=0
+
+# Pass only if the check fails on the bad input and says why
+expect_fail() {
+  local name=$1
+  local reason=$2
+  shift 2
+  if "$@" > "$work/$name.log" 2>&1; then
+    echo "FAIL $name: the check passed on a bad input"
+    failures=$((failures + 1))
+  elif grep -q -E "^FAIL +.*$reason" "$work/$name.log"; then
+    echo "PASS $name: $(grep -m1 -E "^FAIL +.*$reason" "$work/$name.log")"
+  else
+    echo "FAIL $name: the check failed without naming $reason, see $work/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+
+# Write a damaged copy of the stage summary
+damaged_summary() {
+  mkdir -p "$work/$1"
+  sed -e "$2" "$build/reports/${stage}_summary.txt" > "$work/$1/${stage}_summary.txt"
+}
+
+echo "bad inputs: flow gate"
+damaged_summary setup 's/^setup_wns_func_clk_ss .*/setup_wns_func_clk_ss -5.0/'
+expect_fail gate_setup "setup_wns_func_clk_ss" python3 flow/ci_gate.py --reports "$work/setup" --pending signoff/pending --stage "$stage"
+damaged_summary hold 's/^hold_wns_shift_clk_ff .*/hold_wns_shift_clk_ff -0.1/'
+expect_fail gate_hold "hold_wns_shift_clk_ff" python3 flow/ci_gate.py --reports "$work/hold" --pending signoff/pending --stage "$stage"
+damaged_summary drc 's/^router_drc_violations .*/router_drc_violations 3/'
+expect_fail gate_drc "router_drc_violations" python3 flow/ci_gate.py --reports "$work/drc" --pending signoff/pending --stage "$stage"
+damaged_summary unrouted 's/^unrouted_nets .*/unrouted_nets 1/'
+expect_fail gate_unrouted "unrouted_nets" python3 flow/ci_gate.py --reports "$work/unrouted" --pending signoff/pending --stage "$stage"
+damaged_summary supply 's/^unconnected_supply_pins .*/unconnected_supply_pins 2/'
+expect_fail gate_supply "unconnected_supply_pins" python3 flow/ci_gate.py --reports "$work/supply" --pending signoff/pending --stage "$stage"
+damaged_summary unmatched 's/^unmatched_sdc_objects_func .*/unmatched_sdc_objects_func 1/'
+expect_fail gate_unmatched "unmatched_sdc_objects_func" python3 flow/ci_gate.py --reports "$work/unmatched" --pending signoff/pending --stage "$stage"
+damaged_summary macros 's/^illegal_macros .*/illegal_macros 1/'
+expect_fail gate_macros "illegal_macros" python3 flow/ci_gate.py --reports "$work/macros" --pending signoff/pending --stage "$stage"
+damaged_summary unparsed 's/^std_cells .*/std_cells 104791 cells/'
+expect_fail gate_unparsed "expected 'key value'" python3 flow/ci_gate.py --reports "$work/unparsed" --pending signoff/pending --stage "$stage"
+mkdir -p "$work/empty"
+expect_fail gate_missing "is missing" python3 flow/ci_gate.py --reports "$work/empty" --pending signoff/pending --stage "$stage"
+
+echo "bad inputs: scan chain check"
+awk '!/^#/ && $1 == 3 && $2 == 10 { $2 = 11; print; next } !/^#/ && $1 == 3 && $2 == 11 { $2 = 10 } { print }' \
+  "$build/scan_chains.txt" > "$work/chain_moved.txt"
+awk '!/^#/ && $1 == 3 { $1 = 4 } { print }' "$build/scan_chains.txt" > "$work/chain_merged.txt"
+expect_fail chain_order "chains are stitched" python3 flow/check_floorplan.py --def "$build/2_place.def" \
+  --settings flow/floorplan.tcl flow/settings.tcl --chains "$work/chain_moved.txt" --placed
+expect_fail chain_count "scan chains listed" python3 flow/check_floorplan.py --def "$build/2_place.def" \
+  --settings flow/floorplan.tcl flow/settings.tcl --chains "$work/chain_merged.txt" --placed
+
+echo "bad inputs: floorplan check"
+python3 - "$build/1_floorplan.def" "$work/pin_moved.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+width = int(die.group(3))
+start = text.index("- trv_ray_data[0] ")
+end = text.index(";", text.index("PLACED", start))
+pin = text[start:end]
+moved = re.sub(r"PLACED \( (\d+) (\d+) \)", lambda m: "PLACED ( %d %s )" % (width - int(m.group(1)), m.group(2)), pin)
+open(sys.argv[2], "w").write(text[:start] + moved + text[end:])
+PY
+expect_fail pin_edge "pins trv_ on the W edge" python3 flow/check_floorplan.py --def "$work/pin_moved.def" \
+  --settings flow/floorplan.tcl flow/settings.tcl
+
+echo "bad inputs: $failures check(s) passed a bad input"
+test "$failures" = 0 && rm -rf "$work"
+test "$failures" = 0
