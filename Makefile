@@ -247,7 +247,7 @@ ci:
 	@echo "ci: done"
 
 # Small picture for the README, from the newest stage reached
-README_STAGE ?= 3_cts
+README_STAGE ?= 5_eco
 
 .PHONY: readme-picture
 readme-picture: $(BUILD)/$(README_STAGE).def flow/picture.tcl

@@ -25,15 +25,24 @@ a record of its own below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 07  | 0037ed1| 3       | 104791| cts     | -35.5  | -10.2  | 10.0   |          |       | 16297.2  | 64.5  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 08  | ff6e8c8| 3       | 105058| cts     | +3.4   | +19.3  | -39.5  |          |       | 16253.5  | 64.6  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 09  | ff6e8c8| 3       | 110402| GDS     | +1.1   | +31.4  | 10.8   | 10       | 0     | 16793.4  | 65.4  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 10  | bfc59c3| 3       | 115535| GDS     | -43.6  |        | 11.3   |          | 0     |          |       |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 11  | bfc59c3| 3       | 115074| GDS     | -2.0   | +3.1   | 10.5   | 35       | 0     | 17220.5  | 66.1  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
 uncommitted changes and no commit rebuilds them exactly.
 
-No run has reached global or detailed routing on the full netlist, so the
-overflow, DRC and routed columns are empty. Runs 01 and 02 come from the
-first placement, runs 03 to 05 from the flow with the per-stage summaries, and
-runs 06 and 07 from CI on clean checkouts.
+Runs 01 and 02 come from the first placement, runs 03 to 05 from the flow with
+the per-stage summaries, and runs 06 and 07 from CI on clean checkouts. From run
+09 on, the figures are those after the ECO stage, and the DRC column counts the
+router's violations. Run 08 carried three uncommitted changes on top of
+ff6e8c8, and run 10 an earlier form of the reset bypass than bfc59c3.
 
 Records
 -------
@@ -46,3 +55,5 @@ Records
   synthesis and constraint changes.
 * `06_lvt_first_cts.rst`: the clock tree met after LVT-first synthesis and the
   constraint fixes, and what run 07 changed.
+* `08_first_route_and_signoff.rst`: the first routed layouts, the first whole
+  sign-off and the fixes that it called for.

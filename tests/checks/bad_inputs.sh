@@ -30,8 +30,8 @@ damaged_summary() {
 }
 
 echo "bad inputs: flow gate"
-damaged_summary setup 's/^setup_wns_func_clk_ss .*/setup_wns_func_clk_ss -5.0/'
-expect_fail gate_setup "setup_wns_func_clk_ss" python3 flow/ci_gate.py --reports "$work/setup" --pending signoff/pending --stage "$stage"
+damaged_summary setup 's/^setup_wns_shift_clk_ss .*/setup_wns_shift_clk_ss -5.0/'
+expect_fail gate_setup "setup_wns_shift_clk_ss" python3 flow/ci_gate.py --reports "$work/setup" --pending signoff/pending --stage "$stage"
 damaged_summary hold 's/^hold_wns_shift_clk_ff .*/hold_wns_shift_clk_ff -0.1/'
 expect_fail gate_hold "hold_wns_shift_clk_ff" python3 flow/ci_gate.py --reports "$work/hold" --pending signoff/pending --stage "$stage"
 damaged_summary drc 's/^router_drc_violations .*/router_drc_violations 3/'
