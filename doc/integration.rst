@@ -3,8 +3,8 @@ Trapani-TLAS integration notes
 
 You place ``tlas`` once per SM as a hard macro. This page lists what the SM
 integration needs beyond the interface document. Figures that rest on a layout
-run name it; the block is not yet routed, so the views below are planned and not
-delivered.
+run name it. The views below were built from run 11, which is routed but not
+signed off.
 
 Hand-off views
 --------------
@@ -54,15 +54,17 @@ Clocks and resets
 
 ``clk`` is 0.680 ns and ``reg_clk`` 4.0 ns, asynchronous to each other. In shift
 mode both run at 5.0 ns on the same edge. The block's clock tree has an insertion
-delay of 386 to 480 ps at SS (run 05), and the port budgets count from the mean
-arrival at the registers, so you balance your own tree to that mean.
+delay of 443.6 to 503.8 ps at SS and 243.5 to 286.9 ps at FF (run 11), and the
+port budgets count from the mean arrival at the registers, so you balance your
+own tree to that mean.
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released inside the
 block. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at
 least 4 ``reg_clk`` cycles. Either can be pulsed alone. The three link outputs
 fall while the core is in reset, and the partners must follow the link rules of
 the interface document, which include returning their full credit counts when
-the link rises.
+the link rises. After power-up the outputs are defined only from the first
+``clk`` edge with ``rst_n`` low, so hold the partners in reset until then.
 
 Power
 -----
@@ -70,9 +72,10 @@ Power
 The specification's static drop limit is 3% of the supply on each rail for the
 whole chip. In a hierarchy the drops of the levels add, so you must give the
 block its share of that limit and feed its M9 straps with at most the rest.
-The block's own drop was estimated at 3.1% on VDD and 2.8% on VSS on the
-six-slice placement with 10% activity and the straps fed along their length,
-which already uses the whole limit. This figure is an estimate and is open.
+The sign-off run on run 11 passes the block's own limit of 3% with the rails
+fed at their 29 (VDD) and 30 (VSS) M9 pin shapes, at the power of the bench's
+workload. The macros' power is the specification's figure for each, since their
+views are typical only.
 
 Test
 ----

@@ -57,3 +57,5 @@ Records
   constraint fixes, and what run 07 changed.
 * `08_first_route_and_signoff.rst`: the first routed layouts, the first whole
   sign-off and the fixes that it called for.
+* `09_checks_on_bad_inputs.rst`: each of the project's own checks failing on
+  a bad input.
