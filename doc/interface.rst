@@ -291,6 +291,11 @@ any command, RETIRE of the ray waiting                 ERROR after the RETIRED r
 any command, ray not active                            ERROR, counted
 =====================================================  ======================================
 
+An INSTANCE accepted while its ray is active and no RETIRE of it waits counts
+as unanswered from its acceptance to its response, whatever that response is,
+so an INSTANCE accepted while an earlier one's ERROR is owed is answered ERROR
+as well.
+
 Every INSTANCE that is not answered ERROR makes one instance lookup, counted
 in INST_HITS or INST_MISSES, and a SENT record is counted in RAYS_OUT. The ID
 is free from the cycle of the RETIRED response, and a new ray with that ID is

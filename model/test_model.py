@@ -229,6 +229,24 @@ def scenario_commands():
     low, high = model.register_read(0x38)
     check("instance misses are bounded by the first touches", (low, high) == (2, 2))
 
+    # A third INSTANCE, accepted after the first is answered but while the
+    # second's ERROR is owed, meets an unanswered INSTANCE at acceptance
+    model.accept_command(2, False, 3)
+    model.accept_command(2, False, 3)
+    model.east_record(expected)
+    model.command_response(2, tm.SENT)
+    errors = model.counters["ERRORS"]
+    model.accept_command(2, False, 3)
+    check("an INSTANCE behind an owed ERROR of an INSTANCE is an ERROR, counted at acceptance",
+          model.counters["ERRORS"] == errors + 1)
+    model.command_response(2, tm.ERROR)
+    check("so it is not answered SENT",
+          expect_mismatch(lambda: model.command_response(2, tm.SENT)))
+    model.command_response(2, tm.ERROR)
+    model.accept_command(2, False, 3)
+    check("an INSTANCE once every earlier one is answered makes a lookup again",
+          model.counters["ERRORS"] == errors + 1)
+
 
 def scenario_retire():
     model = tm.Tlas()

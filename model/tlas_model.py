@@ -74,7 +74,9 @@ class Ray:
         self.mask = unpack_ray(record)["mask"]
         self.reset_stack()
         self.spills_in_flight = set()
-        self.instance_pending = False
+        # INSTANCEs accepted while the ray was active, not yet answered,
+        # whatever their answer is to be
+        self.instances_unanswered = 0
 
     def reset_stack(self):
         self.word = []
@@ -99,6 +101,8 @@ class Tlas:
         self.node_pending = {}
         self.stack_pending = {}
         self.command_pending = {}
+        # For each ray's queue entry: whether its response ends an INSTANCE counted as unanswered
+        self.command_closes = {}
         self.east_pending = {}
         self.l1_expected = deque()
         self.spills_unacknowledged = {}
@@ -214,18 +218,27 @@ class Tlas:
                                 f"where {expected[0]} {expected[1]:#x} was expected")
 
     # Ray commands
+    # Each command is judged by its ray's state at acceptance. An INSTANCE
+    # accepted while its ray is active counts as unanswered until its
+    # response, whatever that response is, so an INSTANCE accepted meanwhile
+    # is an ERROR even if the first is answered before it.
     def accept_command(self, ray_id, retire, instance=0):
         queue = self.command_pending.setdefault(ray_id, deque())
+        closes = self.command_closes.setdefault(ray_id, deque())
         ray = self.rays.get(ray_id)
         if ray is None or ray.state != ACTIVE:
             self.error()
             queue.append({ERROR})
+            closes.append(False)
             return
         if retire:
             ray.state = RETIRING
             queue.append({RETIRED})
+            closes.append(False)
             return
-        if ray.instance_pending:
+        ray.instances_unanswered += 1
+        closes.append(True)
+        if ray.instances_unanswered > 1:
             self.error()
             queue.append({ERROR})
             return
@@ -234,7 +247,6 @@ class Tlas:
         if address not in self.instance_seen:
             self.instance_seen.add(address)
             self.instance_first_touch += 1
-        ray.instance_pending = True
         queue.append(("instance", address, self.instance_epoch, ray.record))
 
     def instance_outcomes(self, entry):
@@ -271,8 +283,8 @@ class Tlas:
         if status == RETIRED and ray.spills_in_flight:
             raise ModelMismatch(f"ray {ray_id} retired with a spill unacknowledged")
         queue.popleft()
-        if status in (SENT, CULLED):
-            ray.instance_pending = False
+        if self.command_closes[ray_id].popleft():
+            ray.instances_unanswered -= 1
         if status == RETIRED:
             ray.state = FREE
 
