@@ -301,9 +301,9 @@ as unanswered from its acceptance to its response, whatever that response is.
 An INSTANCE accepted while an earlier one's ERROR is still owed is therefore an
 ERROR too, and so is one accepted while the first is unanswered even if the
 first is answered before the command leaves the command queue. The decision
-and its count in ERRORS are made in the cycle of acceptance; the command queue
-carries the decision to the decode, which only keeps the ray's responses in
-order.
+is made from the ray's state in the cycle of acceptance and counted in ERRORS
+in the next unstalled cycle; the command queue carries it to the decode, which
+only keeps the ray's responses in order.
 
 RETIRE is answered with RETIRED only when no spill of that ray is
 unacknowledged and no INSTANCE of that ray is unanswered. From the acceptance
