@@ -33,6 +33,12 @@ a record of its own below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 11  | bfc59c3| 3       | 115074| GDS     | -2.0   | +3.1   | 10.5   | 35       | 0     | 17220.5  | 66.1  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 12  | ea23cae| 3       | 118808| GDS     | -42.3  | -17.5  | 10.2   | 15       | 0     | 17517.2  | 66.4  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 13  | ea23cae| 3       | 117068| ECO     | -25.6  | +8.9   | 9.9    | 37       | 0     | 17364.3  | 66.2  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 14  | 1629859| 3       | 114978| GDS     | +1.1   | +11.2  | 10.9   | 35       | 0     | 17246.8  | 66.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
@@ -42,7 +48,10 @@ Runs 01 and 02 come from the first placement, runs 03 to 05 from the flow with
 the per-stage summaries, and runs 06 and 07 from CI on clean checkouts. From run
 09 on, the figures are those after the ECO stage, and the DRC column counts the
 router's violations. Run 08 carried three uncommitted changes on top of
-ff6e8c8, and run 10 an earlier form of the reset bypass than bfc59c3.
+ff6e8c8, and run 10 an earlier form of the reset bypass than bfc59c3. Run 13
+carried the registered form of the ray table's acceptance decision on top of
+ea23cae, which commit 9ef08d0 holds together with the change that run 14
+added.
 
 Records
 -------
@@ -59,3 +68,6 @@ Records
   sign-off and the fixes that it called for.
 * `09_checks_on_bad_inputs.rst`: each of the project's own checks failing on
   a bad input.
+* `12_acceptance_and_port_valids.rst`: the ray table's commands decided at
+  acceptance, the port valids taken off the clock gates, and the scan chains
+  turned toward their inputs (runs 12 to 14).
