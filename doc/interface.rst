@@ -294,7 +294,8 @@ any command, ray not active                            ERROR, counted
 An INSTANCE accepted while its ray is active and no RETIRE of it waits counts
 as unanswered from its acceptance to its response, whatever that response is,
 so an INSTANCE accepted while an earlier one's ERROR is owed is answered ERROR
-as well.
+as well. An ERROR that the state at acceptance decides is counted in ERRORS in
+the first unstalled cycle after the acceptance.
 
 Every INSTANCE that is not answered ERROR makes one instance lookup, counted
 in INST_HITS or INST_MISSES, and a SENT record is counted in RAYS_OUT. The ID
