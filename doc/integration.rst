@@ -3,8 +3,8 @@ Trapani-TLAS integration notes
 
 You place ``tlas`` once per SM as a hard macro. This page lists what the SM
 integration needs beyond the interface document. Figures that rest on a layout
-run name it. The views below were built from run 11, which is routed but not
-signed off.
+run name it. The views below were built from run 17, whose layout passed the
+whole sign-off (sign-off 4).
 
 Hand-off views
 --------------
@@ -54,7 +54,7 @@ Clocks and resets
 
 ``clk`` is 0.680 ns and ``reg_clk`` 4.0 ns, asynchronous to each other. In shift
 mode both run at 5.0 ns on the same edge. The block's clock tree has an insertion
-delay of 443.6 to 503.8 ps at SS and 243.5 to 286.9 ps at FF (run 11), and the
+delay of 409.7 to 463.7 ps at SS and 226.8 to 263.1 ps at FF (run 17), and the
 port budgets count from the mean arrival at the registers, so you balance your
 own tree to that mean.
 
@@ -72,9 +72,9 @@ Power
 The specification's static drop limit is 3% of the supply on each rail for the
 whole chip. In a hierarchy the drops of the levels add, so you must give the
 block its share of that limit and feed its M9 straps with at most the rest.
-The sign-off run on run 11 passes the block's own limit of 3% with the rails
+Sign-off 4, on run 17, passes the block's own limit of 3% with the rails
 fed at their 29 (VDD) and 30 (VSS) M9 pin shapes, at the power of the bench's
-workload. The macros' power is the specification's figure for each, since their
+workload (228.0 mW at TT): 2.72% on VDD and 2.73% on VSS. The macros' power is the specification's figure for each, since their
 views are typical only.
 
 Test

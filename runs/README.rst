@@ -39,6 +39,12 @@ a record of its own below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 14  | 1629859| 3       | 114978| GDS     | +1.1   | +11.2  | 10.9   | 35       | 0     | 17246.8  | 66.0  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 15  | 174640b| 3       | 114169| GDS     | +2.9   | +12.8  | 11.2   | 43       | 0     | 17179.8  | 65.9  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 16  | 174640b| 3       | 118046| GDS     | -10.0  | +1.0   |        | 42       | 0     | 17474.3  | 66.4  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 17  | a38f371| 3       | 114169| GDS     | +2.9   | +12.8  | 11.2   | 43       | 0     | 17179.8  | 65.9  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
@@ -51,7 +57,18 @@ router's violations. Run 08 carried three uncommitted changes on top of
 ff6e8c8, and run 10 an earlier form of the reset bypass than bfc59c3. Run 13
 carried the registered form of the ray table's acceptance decision on top of
 ea23cae, which commit 9ef08d0 holds together with the change that run 14
-added.
+added. Runs 15 and 16 carried the flow changes of commit a38f371 in earlier
+forms: run 15 kept the port nets at placement alone and did not yet mend them
+at the ECO, and run 16 kept them at every stage.
+
+Sign-off 4 is the whole sign-off run with ``--record`` on run 17: SIGNOFF PASS,
+28 checks passed and 6 not applicable (``signoff_4_excerpt.txt``). It wrote
+``signoff.csv`` in this folder, which the sign-off command generates and later
+whole runs compare against. An earlier whole run on run 14 (sign-off 3) was stopped
+after about 14 minutes, once electrical had failed on the scan enable's slews
+at 19 clock gates and on ``rst_n`` meeting logic beside its buffer, which
+commit a38f371 mends; the 17 other checks that had finished by then passed,
+slack among them, and the rest did not run.
 
 Records
 -------
@@ -71,3 +88,5 @@ Records
 * `12_acceptance_and_port_valids.rst`: the ray table's commands decided at
   acceptance, the port valids taken off the clock gates, and the scan chains
   turned toward their inputs (runs 12 to 14).
+* `15_signoff_pass.rst`: the two electrical misses of sign-off 3, the ECO's
+  port-net mend, and sign-off 4 (runs 15 to 17).
