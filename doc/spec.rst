@@ -554,7 +554,9 @@ the request transfers at the L1 pins in this cycle or because the port has
 taken it into its request register. Responses reach the client as
 ``rsp_valid``, ``rsp_tag`` and ``rsp_data`` from the response buffer, and the
 client consumes one with ``rsp_ready``. Every client handshake happens only in
-a cycle with the stall low.
+a cycle with the stall low. The port grants the clients in round-robin order,
+starting with the client after the one granted last, so a client that waits
+for a tag is granted before any other client is granted twice.
 
 Each request (read or write) takes one credit and one of four tags. The credit
 counter is 3 bits, resets to 0, and counts up once for every cycle with
