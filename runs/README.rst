@@ -70,6 +70,13 @@ at 19 clock gates and on ``rst_n`` meeting logic beside its buffer, which
 commit a38f371 mends; the 17 other checks that had finished by then passed,
 slack among them, and the rest did not run.
 
+Sign-off 5 is the whole run, without ``--record``, on the same layout with the
+bench of commit 4d3d618, which adds the L1 arbiter step: SIGNOFF PASS, 29
+checks passed, record among them (17 of 17 items, against
+``signoff.csv``), and 5 not applicable (``signoff_5_excerpt.txt``). Mutant 94,
+a frozen arbiter that survived sign-off 4, is caught, and the control draw
+reaches 20 of 20.
+
 Records
 -------
 
