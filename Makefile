@@ -106,6 +106,11 @@ check-floorplan: $(BUILD)/1_floorplan.def $(BUILD)/2_place.def
 	python3 flow/check_floorplan.py --def $(BUILD)/2_place.def --settings flow/floorplan.tcl flow/settings.tcl \
 	  --chains $(BUILD)/scan_chains.txt --placed
 
+# Global route overflow inside the pass-through corridor
+.PHONY: congestion
+congestion: $(BUILD)/1_floorplan.def $(BUILD)/4_route.def
+	python3 flow/congestion_regions.py --def $(BUILD)/1_floorplan.def --report $(BUILD)/reports/4_congestion.rpt
+
 # Scan shift simulation through every chain of the layout's netlist
 SCAN_STAGE ?= 5_eco
 SCAN_DIR := $(BUILD)/scan

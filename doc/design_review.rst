@@ -107,8 +107,8 @@ directed step of the bench, so the row is not counted as verified.
      - medium
      - Region widths follow the macro widths, about 110, 90 and 80 um, on an
        outline sized from the scan-mapped netlist.
-     - first floorplan, with the check of macro legality, channel widths and
-       utilization: planned
+     - the floorplan check on run 17 (macros legal, narrowest channel at the
+       macro pins 10.02 um, 61.5% utilization at the floorplan)
    * - R10
      - Over one 16.7 um macro column, M5 and M7 offer 609 tracks for the 528
        bus bits before the macros' M5 straps, and the 3 um strips above and
@@ -116,8 +116,8 @@ directed step of the bench, so the row is not counted as verified.
      - medium
      - The bus runs in a corridor about 40 um wide on the west side of the
        transform, with its stages in ordinary rows.
-     - global route congestion map over the corridor, and passthrough
-       (latency exactly 2 cycles): planned
+     - ``make congestion`` on run 17 (none of the 43 overflowing global-route
+       cells lies in the corridor), and passthrough (latency exactly 2 cycles)
    * - R11
      - The cell area left out scan (about 1,240 um2 for 17,000 flops) and the
        tree and ICGs (about 200 um2), so a 272 x 182 um outline would reach
@@ -125,7 +125,9 @@ directed step of the bench, so the row is not counted as verified.
      - low
      - The outline is sized from the scan-mapped netlist plus an allowance,
        near 280 x 187 um.
-     - first synthesis, recording cells and area with scan: planned
+     - the floorplan of run 17, which sizes the core from 12,949 um2 of
+       cells, 1,671 um2 of scan growth and a 4% allowance (301.32 x 200.88 um,
+       65.9% after the ECO)
    * - S1
      - A ray's second lookup hits while its first is parked on a miss.
        Answering the hit first breaks the per-ray order, and holding it behind
@@ -272,7 +274,7 @@ registers                              register map, W1C, idempotent writes, cou
 passthrough                            latency exactly 2 cycles through stalls and resets     passes
 first synthesis                        cells, flops and area at ``SLICES`` = 6, before scan   made
 first floorplan                        macro legality, channels, utilization                  made
-global route congestion map            overflow over the pass-through corridor                planned
+global route congestion map            overflow over the pass-through corridor                made
 protocol models                        L1 port messages and node pipeline, with               pass
                                        ``make model``
 =====================================  =====================================================  ========
