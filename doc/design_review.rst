@@ -192,8 +192,8 @@ directed step of the bench, so the row is not counted as verified.
      - The data macros of both ways are read one cycle after the tags, in the
        compare cycle, and the select takes their outputs in t+3. A hit is
        still answered 4 unstalled cycles after acceptance.
-     - caches (hits of different lines in consecutive cycles, checked bit for
-       bit): planned
+     - caches, the 64 hits back to back in ``test_caches`` (hits of different
+       lines in consecutive cycles, checked bit for bit): passes
    * - P2
      - An install sets its valid bit in the edge that applies an invalidate.
        The line stays valid, and a lookup after the acknowledgement hits the
@@ -201,8 +201,8 @@ directed step of the bench, so the row is not counted as verified.
      - medium
      - In that edge, clearing the valid bits wins over the install's valid
        set.
-     - node pipeline model: passes. caches (CONTROL write swept over the
-       cycles around a fill's return, case NP-4): planned
+     - node pipeline model: passes. caches, ``invalidate_at_install`` (fill
+       released in each cycle around the CONTROL write, case NP-4): passes
    * - P3
      - The fill engine frees a fill in the slot of its last answer. A lookup
        accepted in the cycle before the install reads the old tags, misses at
@@ -211,8 +211,9 @@ directed step of the bench, so the row is not counted as verified.
      - high
      - The engine has the slot ahead of new lookups until the fill's last
        parked lookup is answered, and frees the fill only in a later slot.
-     - node pipeline model: passes. caches (second lookup of the line swept
-       over the cycles around the fill's return, case NP-5): planned
+     - node pipeline model: passes. caches, ``lookup_at_fill_return`` (second
+       lookup of the line swept over the cycles after the fill's return, one
+       fill per line, case NP-5): passes
    * - P4
      - A ray record for an active ID restarts the stack while a spill of
        block 0 is at L1. The new stack spills block 0 again, L1 performs the
@@ -223,8 +224,9 @@ directed step of the bench, so the row is not counted as verified.
      - The ray record keeps the ray's count of unacknowledged spills, so
        RETIRE waits for them. The ray's stack contents are unspecified until
        its RETIRE, and no other ray is affected.
-     - L1 model: passes. stack (ERRORS counts one, RETIRED only after both
-       acknowledgements, case L1-5): planned
+     - L1 model: passes. stack, ``ray_record_with_spills_held`` (ERRORS
+       counts one, RETIRED only after both acknowledgements, case L1-5):
+       passes
    * - P5
      - A refill leaves before the spill of its block is acknowledged and reads
        memory that was never written (L1-4).
@@ -232,8 +234,8 @@ directed step of the bench, so the row is not counted as verified.
      - A refill is issued only when no spill of the ray is unacknowledged.
        This uses the ray's count that RETIRE waits on, and it includes the
        spill of the refilled block.
-     - L1 model: passes. stack (write acknowledgement held, pushes 1 to 9,
-       two pops, case L1-4): planned
+     - L1 model: passes. stack, the refill step of ``test_stack`` (write
+       acknowledgement held, pushes 1 to 9, three pops, case L1-4): passes
    * - P6
      - Between RETIRE and RETIRED the ray was still active, so a stack
        operation sent there was carried out. A PUSH could start a spill that
@@ -243,8 +245,9 @@ directed step of the bench, so the row is not counted as verified.
      - From the acceptance of RETIRE the ray is retiring. Its stack operations
        are answered INACTIVE, its commands ERROR, and a ray record for it is a
        counted violation after which the RETIRE still completes.
-     - stack (PUSH, POP and INSTANCE between RETIRE and RETIRED, and a ray
-       record for the ID in that window): planned
+     - stack, ``operations_while_retiring`` (PUSH, POP and INSTANCE between
+       RETIRE and RETIRED, and a ray record for the ID in that window):
+       passes
 
 Three budget notes from the review are also in the specification. The L1
 port's 370 ps budget leaves about 15 ps over a die-wide stall tree, so the port
