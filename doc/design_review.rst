@@ -135,8 +135,8 @@ directed step of the bench, so the row is not counted as verified.
      - medium
      - At most one node lookup per ray is unanswered. A second is a violation,
        answered in any order and counted in ERRORS.
-     - caches (a second lookup of a ray behind its miss, both answered,
-       ERRORS checked): planned
+     - caches, in ``test_caches`` (a second lookup of a ray behind its miss,
+       both answered, ERRORS checked)
    * - S2
      - CONTROL is written while the stall is high. If the invalidate request
        is held or pulsed with the pipeline, the held cache never applies it,
@@ -145,8 +145,9 @@ directed step of the bench, so the row is not counted as verified.
      - A pending bit per cache, not held by the stall, cleared in the
        unstalled cycle that applies it. The write is acknowledged once the bit
        is set.
-     - node pipeline model: passes. caches (invalidate written under a long
-       stall, then lookups of old lines, case NP-3): planned
+     - node pipeline model: passes. caches, in ``test_caches`` (invalidate
+       of each cache written under a long stall with a fill in the response
+       buffer, then a lookup of the old line, case NP-3)
    * - S3
      - If the stack's in-flight count starts at the PUSH or POP, two spills
        still waiting at the L1 port raise the stall, which then keeps their
@@ -155,7 +156,8 @@ directed step of the bench, so the row is not counted as verified.
      - The count runs from the request's transfer at the L1 port to the
        response's arrival in the buffer, and neither the count nor the buffer
        is held by the stall.
-     - stack (spills back to back with L1 credits scarce): planned
+     - stack, ``spill_and_refill_waiting`` (a spill of one ray and a refill
+       of another waiting together for an L1 tag)
    * - S4
      - L1 accepts a spill before a core reset and performs it after. A new ray
        with the same ID spills the same block first, and the old write then
@@ -163,8 +165,9 @@ directed step of the bench, so the row is not counted as verified.
      - high
      - Before it returns any credit on a new link, L1 performs or drops every
        write accepted before ``l1_link_up`` fell.
-     - L1 model: passes. reset_core (spill held at L1 across the reset, ID
-       reused with a deep stack, case L1-2): planned
+     - L1 model: passes. reset_core, in ``test_reset_core`` (spill held at
+       L1 across a reset of the core alone, ID reused with a deep stack, case
+       L1-2)
    * - S5
      - After a core reset alone, the traversal unit still waits for responses
        that the reset discarded, and waits for ever.
@@ -172,7 +175,8 @@ directed step of the bench, so the row is not counted as verified.
      - ``trv_link_up``, low in reset. When it falls the traversal unit drops
        every outstanding request and ray ID, and after it rises it sends its
        rays again.
-     - reset_core: planned
+     - reset_core, ``reset_in_traffic`` called from ``test_reset_core``
+       (core reset with rays open, every ray sent again after the link rises)
    * - S6
      - A ray ID is reused while the BLAS stage still holds the previous ray's
        closest hit for it. The new ray is culled against the old distance and
@@ -181,8 +185,10 @@ directed step of the bench, so the row is not counted as verified.
      - RETIRE is sent only once the BLAS stage has finished every record of
        the ray and cleared its closest hit. This binds the traversal unit and
        BLAS, and the block cannot see it.
-     - workload (the bench's traversal and BLAS models keep the rule, and the
-       BLAS model flags a record whose ID still holds a closest hit): planned
+     - workload, ``id_reuse_behind_blas`` (an ID reused while BLAS holds the
+       last ray's record). The bench's traversal and BLAS models keep the
+       rule, and the BLAS model flags a record whose ID still holds an older
+       ray's closest hit. The block's ports cannot show it.
    * - P1
      - With the data macros read in the same edge as the tags, the way select
        in t+3 needs macro outputs that the next lookup's read replaces at the
