@@ -31,8 +31,10 @@ directed step of the bench, so the row is not counted as verified.
      - high
      - Each macro wrapper gates the macro clock with not-stall, so a stalled
        cycle gives the macro no edge and its read data stays.
-     - stall_onset (stall raised after every kind of macro read, checked bit
-       for bit) and workload: planned
+     - stall_onset, step ``test_stall_onset`` (stall raised after every kind
+       of macro read, data and world-ray reads checked bit for bit), and
+       workload, step ``test_workload`` (a false miss breaks the hit bound):
+       pass
    * - R2
      - The kit's macro models OR each write into the old word and start
        unknown, and ``fakeram7_64x256`` has no model. A fill that replaces a
@@ -40,8 +42,8 @@ directed step of the bench, so the row is not counted as verified.
      - high
      - The project's own overwrite models of all three macros are used in
        every RTL and netlist simulation.
-     - caches (both node ways evicted, direct-mapped instance records
-       replaced, checked bit for bit): planned
+     - caches, step ``test_caches`` (both node ways evicted, direct-mapped
+       instance records replaced, checked bit for bit): passes
    * - R3
      - The world-ray save had one port and three accesses per instance hit (an
        INSTANCE read, a resume read and a tmax write), over 100% at 6 slices.
@@ -58,8 +60,8 @@ directed step of the bench, so the row is not counted as verified.
        it can read the old ray's pointers.
      - medium
      - RETIRED is sent only after every spill of the ray is acknowledged.
-     - L1 model: passes. stack (retire with a spill held at L1, ID reused
-       with a deep stack, case L1-1): planned
+     - L1 model: passes. stack, step ``test_stack`` (retire with a spill
+       held at L1, ID reused with a deep stack, case L1-1): passes
    * - R5
      - In reset both credit counters are zero, so the stall is high and every
        gated stage misses the synchronous reset. A random power-up valid at the
@@ -67,9 +69,10 @@ directed step of the bench, so the row is not counted as verified.
      - high
      - Reset forces every clock-gate and register enable on, and every valid
        and ready is low in reset.
-     - reset_core (reset with credits withheld), gate-level runs from random
-       and all-ones starts, four-state simulation with no unknown control
-       output after reset: planned
+     - reset_core, step ``east_records_across_reset`` (reset with the east
+       credits withheld and a record waiting at the pins): passes. Gate-level
+       runs from random and all-ones starts, four-state simulation with no
+       unknown control output after reset: planned
    * - R6
      - After a core reset alone, a partner that was not reset never returns
        the credits the reset cleared, so the stall never falls. A fill
@@ -79,8 +82,9 @@ directed step of the bench, so the row is not counted as verified.
      - ``blas_link_up`` and ``l1_link_up`` are low in reset. The partner sends
        nothing while its link is low, discards responses to older requests,
        and returns its full credits when it rises.
-     - reset_core (L1 requests outstanding, credits held, partner released one
-       cycle early and one cycle late): planned
+     - reset_core, step ``test_reset_core`` (L1 requests outstanding,
+       credits held, partner released one cycle early and one cycle late,
+       partners not reset): passes
    * - R7
      - A fill reaches the response buffer, a stall delays its install, and an
        invalidate arrives. The fill is no longer outstanding at L1, so it
@@ -88,8 +92,9 @@ directed step of the bench, so the row is not counted as verified.
      - medium
      - Every fill not yet installed, at L1 or in the response buffer, does not
        install after an invalidate.
-     - L1 and node pipeline models: pass. caches (cases L1-3, NP-1 and
-       NP-2): planned
+     - L1 and node pipeline models: pass. caches, step ``test_caches``
+       (invalidate written under a stall with a fill in the response
+       buffer): passes
    * - R8
      - The core raises its acknowledge in the cycle that ``rst_n`` asserts.
        reg_clk catches the 0.68 ns pulse about once in six, and ``reg_ack``
@@ -98,8 +103,8 @@ directed step of the bench, so the row is not counted as verified.
      - The core reset is synchronized into reg_clk and holds ``reg_ack`` low.
        A cut access may take effect once or twice, and every write is
        idempotent.
-     - reset_core and reset_both (core reset in each cycle of a register
-       transfer): planned
+     - reset_both, step ``test_reset_both`` (core reset in each reg_clk
+       cycle of a write and of a read): passes
    * - R9
      - A third of the width (90.7 um) gave the node cache less than the 95 um
        that four macro columns and their channels need. A 45 um centre held
