@@ -8,10 +8,12 @@ review of the architecture. S1 to S6 came from a second review of the protocol
 rules. P1 to P6 came from the protocol models, whose counterexamples are named
 L1-1 to L1-5 and NP-1 to NP-5 in the specification's section on protocol
 verification. Every fix is part of the specification and the interface
-document. The last column names the run that covers each row. The protocol
-models pass. The nine bench runs pass on the RTL of commit b3ee552. A row's
-last column still says planned where its case has not yet been traced to a
-directed step of the bench, so the row is not counted as verified.
+document. The last column names the run and the bench step that creates each
+case, and for R9 to R11 the layout run that shows it. Each of those bench steps was seen to fail on a copy of the RTL, or for S6 of
+a partner model, with that row's fix undone. R3 is not traced, because at the
+built size of 3 slices the world-ray save port cannot limit the rate, so the
+case needs 6 slices or more, which no build of the bench makes. The protocol
+models pass.
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +72,10 @@ directed step of the bench, so the row is not counted as verified.
      - Reset forces every clock-gate and register enable on, and every valid
        and ready is low in reset.
      - reset_core, step ``east_records_across_reset`` (reset with the east
-       credits withheld and a record waiting at the pins): passes. Gate-level
-       runs from random and all-ones starts, four-state simulation with no
-       unknown control output after reset: planned
+       credits withheld and a record waiting at the pins): passes. The
+       gate-level runs from random and all-ones starts of sign-off 5 and the
+       four-state run of ``make xprop`` (no unknown control output after
+       reset): pass
    * - R6
      - After a core reset alone, a partner that was not reset never returns
        the credits the reset cleared, so the stall never falls. A fill
@@ -281,9 +284,10 @@ stall_onset                            stall raised in the cycle after every mac
 stack                                  PUSH and POP around spills and refills, overflow,      passes
                                        RETIRE with spills in flight
 reset_core                             core reset alone in mid-traffic, links, credits,       passes
-                                       register transfer cut in each cycle
+                                       reset with a record waiting east
 reset_reg                              register-port reset alone in each cycle of a transfer  passes
-reset_both                             both resets at their minimum lengths, random start     passes
+reset_both                             both resets at their minimum lengths, random start,    passes
+                                       register transfer cut in each cycle
 registers                              register map, W1C, idempotent writes, counters         passes
 passthrough                            latency exactly 2 cycles through stalls and resets     passes
 first synthesis                        cells, flops and area at ``SLICES`` = 6, before scan   made
