@@ -77,6 +77,12 @@ checks passed, record among them (17 of 17 items, against
 a frozen arbiter that survived sign-off 4, is caught, and the control draw
 reaches 20 of 20.
 
+The function checks at commit 6cab533 (``--only lock,design,bench,mutants,coverage``,
+``function_checks_6cab533_excerpt.txt``) ran the bench with the east-stall step
+and the steps that trace the design review's rows: every bench item passes,
+mutant 18 is caught, and mutant 10 is the one survivor. No layout was run for
+them, since the RTL did not change.
+
 Records
 -------
 
