@@ -217,7 +217,7 @@ bench:
 
 # Continuous integration: the flow at full size through routing and the ECO,
 # the early sign-off on the placed layout, the flow gate, the proof that the
-# flow's last netlist equals the RTL, and the function checks
+# flow's last netlist equals the RTL, and the function checks with coverage
 # The early sign-off runs beside the later stages, because it needs only the
 # placed layout and takes longest.
 CI_LAST ?= 5_eco
@@ -243,8 +243,8 @@ ci:
 	@echo "ci: equivalence of the $(CI_LAST) netlist"
 	$(MAKE) $(SCAN_DIR)/$(CI_LAST).v SCAN_STAGE=$(CI_LAST)
 	$(MAKE) equiv EQUIV_NETLIST=$(SCAN_DIR)/$(CI_LAST).v
-	@echo "ci: lock, design, bench and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/function
+	@echo "ci: lock, design, bench, mutants and coverage"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/function
 	@echo "ci: waiting for the early sign-off"
 	@while [ ! -s $(CI_DIR)/early.status ]; do sleep 20; done
 	@cat $(CI_DIR)/early.log

@@ -52,6 +52,40 @@ figure slvt_cells [dict get $counts SL]
 figure slvt_share_pct [format %.2f $slvt_share]
 verdict slvt_share [expr {$cells > 0 && $slvt_share <= 28.0}] "[format %.2f $slvt_share]% of $cells cells, at most 28%"
 
+# Size against the specification's 80,000 cells and its slice rule
+# The rule picks the slice count within 3 to 9 whose placed block comes nearest
+# 80,000 cells. Every slice adds cells, so a block above the target must have 3
+# slices, and one below it must be within half a slice of it or at 9.
+set size_target 80000
+set placed_per_slice 6890
+set counts_file [expr {[info exists ::env(SYNTH_COUNTS)] ? $::env(SYNTH_COUNTS) : "$build_dir/synth_counts.txt"}]
+set synth_cells ""
+set slices ""
+if {[file readable $counts_file]} {
+  set file [open $counts_file]
+  foreach line [split [read $file] \n] {
+    regexp {^cells\s+([0-9]+)$} $line -> synth_cells
+    regexp {^slices\s+([0-9]+)$} $line -> slices
+  }
+  close $file
+}
+if {$synth_cells eq "" || $slices eq ""} {
+  verdict slice_rule 0 "no cell or slice count in $counts_file"
+} else {
+  figure synthesized_cells $synth_cells
+  figure slices $slices
+  figure size_target_cells $size_target
+  figure synthesized_vs_target_pct [format %+.1f [expr {100.0 * ($synth_cells - $size_target) / $size_target}]]
+  figure placed_vs_target_pct [format %+.1f [expr {100.0 * ($cells - $size_target) / $size_target}]]
+  if {$cells > $size_target} {
+    set rule_met [expr {$slices == 3}]
+  } else {
+    set rule_met [expr {$slices == 9 || $size_target - $cells <= $placed_per_slice / 2}]
+  }
+  verdict slice_rule [expr {$slices >= 3 && $slices <= 9 && $rule_met}] \
+    "SLICES = $slices, $synth_cells synthesized and $cells placed cells against about $size_target"
+}
+
 # Die aspect ratio of the final layout
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
