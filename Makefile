@@ -111,6 +111,12 @@ check-floorplan: $(BUILD)/1_floorplan.def $(BUILD)/2_place.def
 congestion: $(BUILD)/1_floorplan.def $(BUILD)/4_route.def
 	python3 flow/congestion_regions.py --def $(BUILD)/1_floorplan.def --report $(BUILD)/reports/4_congestion.rpt
 
+# Cells, flops and area by unit of the synthesized netlist, into the specification
+.PHONY: unit-sizes
+unit-sizes:
+	python3 flow/unit_sizes.py --netlist $(BUILD)/synth.v --registers $(BUILD)/synth_registers.tsv \
+	  --libs $(BUILD)/synth_libs.txt --out doc/unit_sizes.rst
+
 # Scan shift simulation through every chain of the layout's netlist
 SCAN_STAGE ?= 5_eco
 SCAN_DIR := $(BUILD)/scan
