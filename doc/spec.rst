@@ -1381,3 +1381,156 @@ then finishes one ray every 6 unstalled cycles.
 The areas above are those of the synthesized netlist, before the layout flow
 swaps its flops for scan flops, so the outline's 11,500 um2 of cells with scan
 is replaced by the netlist's own figure once the slice count is set.
+
+Size by unit
+~~~~~~~~~~~~
+
+The frozen netlist is that of run 17, the RTL of commit 9ef08d0 at ``SLICES``
+= 3 synthesized by the flow of commit a38f371. It holds 84,915 cells: 22,925
+flops, 417 clock gates, 17 macros and the logic between them, with 12,949.2 um2
+of standard cells at SS before scan. The tables below are generated from it
+by ``make unit-sizes``.
+
+Flops, clock gates and macros carry their unit in their instance names. Every
+other cell is counted with the unit of the nearest named cell that it feeds,
+and a cell that feeds only output ports with the unit of the nearest cell that
+feeds it. Logic shared by two units, such as the fanout of the broadcast
+register or of the stall flops, therefore counts with one of them. In the
+first table, gated is the share of a unit's flops whose clock comes from a
+clock gate, enable counts the flops that have an enable but an ungated clock,
+and sync reset counts those of them that also have a synchronous reset. The
+second table lists every register of 500 bits or more with its shape and the
+same counts, and unread gives the bits that synthesis removed because nothing
+reads them.
+
+.. include:: unit_sizes.rst
+
+The slices hold 20,976 cells and 5,028 flops, and the rest of the transform
+(the broadcast register, the side queue and the output register) 4,021 cells
+and 1,797 flops. The rest of the block is thus 59,901 cells and 16,100 flops,
+about the 60,600 cells that the first synthesis gave at 6 slices, and 17,897
+of the 22,925 flops lie outside the slices. A slice now holds 6,784 to 7,361
+cells and 1,676 flops, about four fifths of the 9,000-cell estimate rather
+than the two thirds of the first synthesis. The 26,000 cells estimated for the
+rest went mostly to the ray table, the two caches and the ray stack, whose
+queues and tables are flops with a multiplexer on every bit.
+
+Flop arrays
+~~~~~~~~~~~
+
+Every flop structure of about 500 bits or more is listed below with the
+arithmetic that sets it. A queue is counted as entries times entry bits, and a
+structure that the second table splits by field (the issue slots, the lookup
+queue) is counted whole. Savings are estimated at 0.29 um2 for each flop and
+0.12 um2 for its hold multiplexer, from the Liberty areas of DFFHQNx1 and
+AO32x1 at SS, before scan.
+
+=====================================  ===========  ===========================================================
+structure                              bits         what sets the depth and width
+=====================================  ===========  ===========================================================
+L1 response buffer                     4 x 512      One line per L1 tag. L1 returns at most 4 credits, so at
+(``u_l1_port.buffer_line``)            = 2,048      most 4 requests are outstanding, and a response carries a
+                                                    512-bit line. Sized to need.
+L1 response capture                    512          The response pins are registered before the buffer, one
+(``u_l1_port.capture_data``)                        line. Sized to need, but loaded in every cycle.
+L1 request data                        512          One request register of the port. Only a spill loads it,
+(``u_l1_port.req_data_q``)                          with the 256-bit stack word in one half and zeros in the
+                                                    other, so 256 bits and the half would do.
+Instance result queue                  2 x 494      The instance record less its 24 reserved bits (488) and
+(``u_instance_cache.result_*``)        = 988        the ray ID. The cache accepts a lookup only while an
+                                                    entry is free for it and for every lookup or answer in
+                                                    its three stages, so two entries allow two lookups in
+                                                    flight, where 3 slices take one ray every 6 cycles.
+Issue slots                            2 x 744      Matrix 384, BLAS root 64, instance ID 32, ray operand 224,
+(``u_ray_table.slot_*``)               = 1,488      tmin 32, ray ID 6 and flags 2. Two entries, so that one
+                                                    waits for the transform while the next takes its ray part
+                                                    from the save macro a cycle after its result. The matrix,
+                                                    root and instance ID repeat the result queue entry.
+Side queue                             6 x 136      One side record for every ray in flight. A ray takes 27
+(``u_transform.side_entry``)           = 816        cycles from issue to output and a slice takes a ray at
+                                                    most every 18, so each slice has at most 2 in flight, 6
+                                                    at 3 slices. Sized to need.
+Pass-through stages                    2 x 528      Two stages of the 528-bit bus, the latency of 2 that the
+(``u_passthrough``)                    = 1,056      interface gives. Sized to need.
+Fill data, node and instance cache     2 x 512      The fill engine copies the line out of the L1 response
+(``u_miss_tracker.fill_data``)         = 1,024      buffer when it takes the fill, so that the L1 tag is free
+                                                    while it installs the line and answers up to 8 parked
+                                                    lookups.
+Fill tables, node and instance cache   2 x 8 x 38   Index 32, L1 tag 2 and four flags for each of 8 fills per
+(``u_miss_tracker.fill_*``)            = 608        cache. Only 4 requests can be outstanding at L1 for all
+                                                    clients, so fills 5 to 8 of a cache only wait for a tag.
+Node response                          512          The registered 512-bit node response at the west edge.
+(``u_node_cache.rsp_data_q``)                       Sized to need.
+Lookup queue                           16 x 38      Instance index 32 and ray ID 6. The depth of 16 follows
+(``u_ray_table.lookup_entry_*``)       = 608        from no latency or credit. The queue keeps a RETIRE or an
+                                                    ERROR from waiting behind INSTANCEs while the transform is
+                                                    full, and up to 64 INSTANCEs (one per ray) can wait.
+Ray masks and flags                    64 x 10      One 8-bit mask and 2 flag bits for each of the 64 ray IDs,
+(``u_ray_table.ray_mask``, flags)      = 640        read by the cull test. Sized to need.
+Save queue                             2 x 262      The world part (256 bits) and ray ID of an accepted ray.
+(``u_ray_table.save_entry_*``)         = 524        An INSTANCE read takes the save port first and a ray write
+                                                    waits at most one cycle, so two entries hold the waiting
+                                                    ray and the next. Sized to need.
+=====================================  ===========  ===========================================================
+
+Three of these structures hold more than their function needs:
+
+* The L1 request data needs 256 flops for the stack word and one for the half.
+  The pins would then take the word in the enabled half and zeros in the
+  other. This saves 256 flops with their multiplexers, about 105 um2, less
+  about 22 um2 for 256 AND gates.
+* The issue slots copy the matrix, BLAS root and instance ID (480 bits a slot)
+  from the head of the instance result queue. If the queue kept its entry
+  until the issue, the slots could read them there, which saves 960 flops,
+  about 390 um2. The cache then has fewer free result entries, so the
+  workload run (at most 18/N unstalled cycles per ray) must still pass.
+* The fill tables keep 8 fills per cache where at most 4 can be at L1. With 4
+  entries a fifth miss to a new line would hold the lookups instead of
+  parking, which saves 304 flops, about 125 um2.
+
+The lookup queue's depth is a choice and not a bound. Halving it saves 304
+flops, about 125 um2, with the same workload condition. The fill data
+registers could go if the fill engine left its line in the L1 response buffer,
+which saves 1,024 flops, about 420 um2, but holds an L1 tag and the buffer's
+single output for up to 9 slots of every fill.
+
+Enables without clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register bit whose enable has no clock gate keeps a hold multiplexer in
+front of a plain flop. It is clocked in every cycle and takes its own value
+back while the enable is low, so it spends clock and internal power in every
+cycle and costs a multiplexer of area, where a gated bit would see no clock
+edge at all. The synthesis notes of run 17 count 2,080 bits behind 350
+inferred clock gates and 7,623 bits left ungated because their enable was late
+or untimed. The notes do not name those bits.
+
+They were derived from the netlist instead. A bit counts if its flop is mapped
+with an enable (its own output fed back through the hold multiplexer) and its
+clock does not come from a clock gate. That gives the 12,517 bits of the
+enable column, 9,564 with a plain enable and 2,953 with an enable and a
+synchronous reset. The count does not match 7,623. It is 4,894 bits higher,
+and the difference is partly explained. In the gate-level stage that
+synthesis writes for the equivalence check, the 2,953 bits with a synchronous
+reset are already plain flops with the enable folded into their data logic,
+so they were never candidates for a gate. The remaining 9,564 bits are 1,941
+more than the notes count, and neither the notes nor the register record
+show which of them synthesis left out or why. Read the enable column as an
+upper bound on the notes' bits in each unit.
+
+Most of these bits lie in the ray table, the two caches, the ray stack and
+the register block (11,381 of 12,517). Their queue and table entries load
+in every cycle in which they are free, so that no port valid gates a
+register, because a port valid taken as the enable of some 530 flops reached
+their clock gates too late. In the gate-level stage of run 17 the largest
+groups of bits that share one enable are the node response register with the
+instance cache's stage indices (945 bits), the two fill data registers (544
+bits each), the L1 request data (512), the two instance result entries (494
+each), the instance fields of the two issue slots (489 each), the BLAS output
+record (360), the spill register (272), the two save queue entries (262 each)
+and the ray parts of the two issue slots (256 each). These 14 enables drive
+6,179 bits. Gating them from an enable registered a cycle earlier would remove
+about 6,179 hold multiplexers (about 740 um2) and stop their clock in idle
+cycles. With gates instantiated in the RTL at about 100 bits a gate, as the
+transform has them, that takes some 60 gates (about 16 um2). The power saved
+has not been measured.
