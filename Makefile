@@ -86,19 +86,61 @@ $(BUILD)/$(DESIGN).png: $(call stamps,$(BUILD)/5_eco.def flow/picture.tcl)
 	@mkdir -p $(LOGS)
 	PICTURE_STAGE=5_eco PICTURE_FILE=$@ openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-# Hand-off views: abstract, timing models at SS and FF, netlist, parasitics and constraints
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc \
-    $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+# Hand-off views: abstract, netlist, parasitics, constraints per mode, and timing
+# models per mode at SS and FF
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef _func.sdc _shift.sdc \
+  _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib)
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc &: \
-    $(call stamps,$(BUILD)/5_eco.odb $(FUNC_SDC) $(FLOW_COMMON) flow/views.tcl)
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef &: \
+    $(call stamps,$(BUILD)/5_eco.odb $(BUILD)/5_eco.def $(FUNC_SDC) $(FLOW_COMMON) flow/views.tcl flow/check_abstract.py)
 	@mkdir -p $(LOGS) $(VIEWS)
 	$(call layout,flow/views.tcl,$(LOGS)/views.log)
+	python3 flow/check_abstract.py --lef $(VIEWS)/$(DESIGN).lef --def $(BUILD)/5_eco.def --tech $(TECH_LEF)
 
-$(VIEWS)/$(DESIGN)_ss.lib: export VIEW_CORNER = SS
-$(VIEWS)/$(DESIGN)_ff.lib: export VIEW_CORNER = FF
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(call stamps,$(FUNC_SDC) $(FLOW_COMMON) flow/timing_model.tcl)
-	$(call layout,flow/timing_model.tcl,$(LOGS)/timing_model_$*.log)
+# Fail on constraints that name this machine's paths, or read other files or use
+# variables outside comments
+# Cell names from synthesis hold a dollar sign inside braces, where Tcl does not
+# substitute it, so only a dollar sign outside braces counts.
+standalone_sdc = if grep -n -E '/opt|/var|/work' $(1) \
+  || grep -v -E '^\s*\#' $(1) | sed -E 's/\{[^}]*\}/{}/g' | grep -n -E 'source|[$$]'; then \
+  echo "FAIL sdc: $(1) is not standalone"; exit 1; fi
+
+# One session per mode; the shift constraints are read from the checkout
+$(VIEWS)/$(DESIGN)_%.sdc: $(call stamps,$(BUILD)/5_eco.odb $(FUNC_SDC) $(FLOW_COMMON) flow/mode_sdc.tcl)
+	@mkdir -p $(LOGS) $(VIEWS)
+	VIEW_MODE=$* $(call layout,flow/mode_sdc.tcl,$(LOGS)/sdc_$*.log)
+	@$(call standalone_sdc,$@)
+
+SDC_FILES ?= $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+
+.PHONY: check-sdc
+check-sdc:
+	@for file in $(SDC_FILES); do $(call standalone_sdc,$$file); done
+	@echo "check-sdc PASS: $(SDC_FILES)"
+
+# A stem of ss or ff is the function mode, shift_ss or shift_ff the shift mode
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(call stamps,$(BUILD)/5_eco.odb $(FUNC_SDC) $(FLOW_COMMON) flow/timing_model.tcl)
+	@mkdir -p $(LOGS)
+	VIEW_MODE=$(if $(filter shift_%,$*),shift,func) VIEW_CORNER=$(if $(filter %ss,$*),SS,FF) \
+	  $(call layout,flow/timing_model.tcl,$(LOGS)/timing_model_$*.log)
+
+# Read the views back as the parent would, at SS and FF
+READBACK_DIR := $(BUILD)/readback
+
+.PHONY: readback
+readback: $(VIEWS)/$(DESIGN).lef $(addprefix $(VIEWS)/$(DESIGN)_,ss.lib ff.lib shift_ss.lib shift_ff.lib) \
+    tests/readback/tlas_top.v flow/readback.tcl
+	@mkdir -p $(READBACK_DIR)
+	@for corner in SS FF; do for mode in func shift; do \
+	  echo "readback: $$mode at $$corner, log $(READBACK_DIR)/$${mode}_$$corner.log"; \
+	  READBACK_MODE=$$mode READBACK_CORNER=$$corner $(call layout,flow/readback.tcl,$(READBACK_DIR)/$${mode}_$$corner.log) \
+	    > /dev/null || { grep -E "^(readback|FAIL)" $(READBACK_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  grep -E "^readback" $(READBACK_DIR)/$${mode}_$$corner.log; \
+	done; done
+	@echo "readback PASS"
 
 # Floorplan and scan check on the saved layouts
 check-floorplan: $(BUILD)/1_floorplan.def $(BUILD)/2_place.def

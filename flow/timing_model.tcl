@@ -1,10 +1,14 @@
-# Timing model of one corner
+# Timing model of one mode at one corner
 
 source flow/settings.tcl
 source flow/common.tcl
 
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set view_dir $build_dir/views
+set name [string tolower [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]]
+set work_dir $build_dir/model_$name
+file mkdir $work_dir
 
 # Copy the constraints without their driving cells, which the model would count into every arc
 proc copy_without_drivers {source target} {
@@ -15,7 +19,7 @@ proc copy_without_drivers {source target} {
       continue
     }
     if {[regexp {^\s*source\s+(constraints/\S+\.sdc)} $line -> included]} {
-      set copy $::view_dir/[file tail $included]
+      set copy [file dirname $target]/[file tail $included]
       copy_without_drivers $included $copy
       set line "source $copy"
     }
@@ -24,14 +28,20 @@ proc copy_without_drivers {source target} {
   close $input
   close $output
 }
-copy_without_drivers $func_sdc $view_dir/model_func.sdc
+set mode_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+copy_without_drivers $mode_sdc $work_dir/[file tail $mode_sdc]
 
 # Load one corner alone, so that no other corner's delays reach the model
 read_kit $corner 0
 read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
-read_sdc $view_dir/model_func.sdc
+read_sdc $work_dir/[file tail $mode_sdc]
 read_spef $view_dir/$design.spef
-write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design \
-  $view_dir/${design}_[string tolower $corner].lib
-puts "timing model written for $corner"
+
+# Log the mean clock arrival at the registers, which the port budgets count from
+foreach clock {clk reg_clk} {
+  puts [format "timing model: mean arrival of %s at %s is %.1f ps" $clock $corner [mean_clock_arrival $clock]]
+}
+
+write_timing_model -library_name ${design}_$name -cell_name $design $view_dir/${design}_$name.lib
+puts "timing model written for $mode at $corner"

@@ -73,6 +73,33 @@ PY
 expect_fail pin_edge "pins trv_ on the W edge" python3 flow/check_floorplan.py --def "$work/pin_moved.def" \
   --settings flow/floorplan.tcl flow/settings.tcl
 
+# Hand-off views, once they are built
+tech_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef
+abstract=$build/views/tlas.lef
+if [ -f "$abstract" ]; then
+  echo "bad inputs: abstract check"
+  check_abstract() {
+    python3 flow/check_abstract.py --lef "$1" --def "$build/5_eco.def" --tech "$tech_lef"
+  }
+  awk '/^  PIN trv_ray_valid$/ { skip = 1 } !skip { print } /^  END trv_ray_valid$/ { skip = 0 }' "$abstract" > "$work/missing.lef"
+  expect_fail abstract_missing "pin trv_ray_valid is missing" check_abstract "$work/missing.lef"
+  awk '/^  PIN blas_link_up$/ { pin = 1 } pin && /LAYER M4/ { sub("M4", "M6"); pin = 0 } { print }' "$abstract" > "$work/layer.lef"
+  expect_fail abstract_layer "pin blas_link_up is on M6" check_abstract "$work/layer.lef"
+  awk '/^  PIN blas_link_up$/ { pin = 1 } pin && /^ *RECT/ { $2 -= 10; $4 -= 10; pin = 0 } { print }' "$abstract" > "$work/off_edge.lef"
+  expect_fail abstract_edge "pin blas_link_up is off the edge" check_abstract "$work/off_edge.lef"
+  awk '/^  OBS/ { obstruction = 1 } obstruction && /LAYER M3/ { getline; next } { print }' "$abstract" > "$work/open_m3.lef"
+  expect_fail abstract_open "M3 is not obstructed" check_abstract "$work/open_m3.lef"
+  awk '/^  OBS/ { obstruction = 1 } obstruction && /LAYER M7/ { print "    LAYER M8 ;"; print "      RECT 0 0 10 10 ;" } { print }' \
+    "$abstract" > "$work/closed_m8.lef"
+  expect_fail abstract_m8 "M8 is obstructed" check_abstract "$work/closed_m8.lef"
+
+  echo "bad inputs: standalone constraints check"
+  sed '1a source /opt/signoff/sdc.tcl' "$build/views/tlas_func.sdc" > "$work/sourced.sdc"
+  expect_fail sdc_source "sourced.sdc is not standalone" make -s check-sdc SDC_FILES="$work/sourced.sdc"
+  sed '$a set_input_delay {*}$core_clock -max 270 [get_ports trv_ray_valid]' "$build/views/tlas_func.sdc" > "$work/variable.sdc"
+  expect_fail sdc_variable "variable.sdc is not standalone" make -s check-sdc SDC_FILES="$work/variable.sdc"
+fi
+
 echo "bad inputs: $failures check(s) passed a bad input"
 test "$failures" = 0 && rm -rf "$work"
 test "$failures" = 0
