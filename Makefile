@@ -302,3 +302,10 @@ readme-picture: $(BUILD)/$(README_STAGE).def flow/picture.tcl
 	PICTURE_STAGE=$(README_STAGE) PICTURE_FILE=$(BUILD)/readme_full.png openroad -no_splash -exit flow/picture.tcl \
 	  > $(LOGS)/readme_picture.log 2>&1
 	convert $(BUILD)/readme_full.png -resize 50% -colors 64 doc/images/tlas_$(subst 3_,,$(README_STAGE)).png
+
+# Region picture for the README: cells by region, macros outlined, no wires
+.PHONY: region-picture
+region-picture: $(BUILD)/$(README_STAGE).def flow/region_picture.py
+	@mkdir -p $(LOGS)
+	klayout -zz -r flow/region_picture.py -rd def=$(BUILD)/$(README_STAGE).def -rd out=doc/images/tlas_regions.png \
+	  > $(LOGS)/region_picture.log 2>&1
