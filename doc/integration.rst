@@ -9,45 +9,101 @@ whole sign-off (sign-off 4).
 Hand-off views
 --------------
 
-Views are built into ``build/tlas/`` (``views/`` below it for the abstract,
-timing, netlist and parasitics).
+Every view is built from the signed-off routed database
+(``build/tlas/5_eco.odb``) into ``build/tlas/views/``, except the layout,
+which goes to ``build/tlas/``.
 
-=================== =================================== ==============
-view                file                                made by
-=================== =================================== ==============
-layout              ``tlas.gds``                        ``make gds``
-abstract            ``views/tlas.lef``                  ``make views``
-timing at SS        ``views/tlas_ss.lib``               ``make views``
-timing at FF        ``views/tlas_ff.lib``               ``make views``
-netlist             ``views/tlas.v``                    ``make views``
-parasitics          ``views/tlas.spef``                 ``make views``
-constraints         ``constraints/tlas_func.sdc``,      committed
-                    ``constraints/tlas_shift.sdc``
-=================== =================================== ==============
+=================== ================================ ============= ==========================================
+view                file                             made by       contents
+=================== ================================ ============= ==========================================
+layout              ``tlas.gds``                     ``make gds``  the kit's drawn cells, and each macro's
+                                                                   outline, pins and pin labels from its LEF
+abstract            ``views/tlas.lef``               ``make        outline, signal pins, supply pins on the
+                                                     views``       M8 and M9 straps, M1 to M7 obstructed
+netlist             ``views/tlas.v``                 ``make        the routed netlist with scan, without
+                                                     views``       fill, decap and taps
+parasitics          ``views/tlas.spef``              ``make        extracted from the routed layout
+                                                     views``
+constraints, func   ``views/tlas_func.sdc``          ``make        function mode, standalone
+                                                     views``
+constraints, shift  ``views/tlas_shift.sdc``         ``make        scan shift mode, standalone
+                                                     views``
+timing, func        ``views/tlas_ss.lib``,           ``make        every data port against ``clk`` or
+                    ``views/tlas_ff.lib``            views``       ``reg_clk`` in function mode
+timing, shift       ``views/tlas_shift_ss.lib``,     ``make        every data port against the 5.0 ns shift
+                    ``views/tlas_shift_ff.lib``      views``       clocks, with scan enabled
+=================== ================================ ============= ==========================================
 
-The timing views are written from a session with one corner loaded, and from
-constraints without the driving-cell lines, so that the fast view carries the
-fast clock-to-output and no driver delay is counted twice at the top.
+The kit ships no layout of the SRAM macros, so the GDS holds each macro as a
+cell with its outline (layer 235/0) and its LEF pins (``M4.PIN``, 40/251) and
+labels. Replace these cells by the macros' own layout when you stream out the
+chip.
+
+The constraint files are written back from a session that read the committed
+constraints on the routed layout, one session per mode. They hold resolved
+values and name no file. Port delays keep their reference to the register
+clock pin nearest the mean clock arrival, so they hold at every corner.
+``make check-sdc`` fails on a constraint file that names a path, sources a
+file or uses a Tcl variable. Cell names from synthesis contain a dollar sign
+inside braces (for example ``north_stage[119]$_DFF_P_``), which Tcl does not
+substitute.
+
+Each timing model is written from a session with one corner loaded, and from
+constraints without the driving-cell lines, so that the fast model carries the
+fast clock-to-output and no driver delay is counted twice at the top. Each
+model also holds the clock's insertion delay as clock tree path arcs on
+``clk`` and ``reg_clk``.
+
+Use the function-mode models for the function mode. Their scan ports carry
+arcs too, but these only bound the scan data ports to one core cycle, as the
+function-mode constraints do. Use the shift-mode models to time the scan
+chains' ports against the shift clocks. In shift mode every data port is
+bounded to the shift period and has no hold check, so these models carry no
+hold arcs at the ports.
+
+=================== ============= ================ =======================
+arc                 SS            FF               model
+=================== ============= ================ =======================
+``clk`` to          550.0 ps      295.9 ps         ``tlas_ss.lib``,
+``blas_link_up``                                   ``tlas_ff.lib``
+(first table entry)
+=================== ============= ================ =======================
 
 Pins and edges
 --------------
 
-=========================================== =======
-interface                                   edge
-=========================================== =======
-``trv_*`` (rays, node lookups, stack,       west
-commands, ``trv_link_up``)
-``l1_*`` and ``tex_in_data``                north
-``tex_out_data``                            south
-``blas_*``                                  east
-``reg_*``, ``scan_*``, ``test_mode``        east, south-east corner
-``clk``, ``rst_n``                          south, centre
-=========================================== =======
+The table below is read from the abstract (``views/tlas.lef``) of run 17.
+Positions are along the edge in um, from the south-west corner. Every pin is
+exactly on the outline, on the layer that the floorplan gave it.
+
+=============================== ====== ===== ===== ===================
+interface                       edge   layer pins  position (um)
+=============================== ====== ===== ===== ===================
+``trv_*``                       west   M4    563   16.5 to 163.6
+                                       M6    403   16.5 to 163.7
+``l1_*``                        north  M5    670   55.1 to 217.5
+                                       M7    469   55.1 to 217.6
+``tex_in_data``                 north  M5    320   217.6 to 255.9
+                                       M7    208   217.7 to 255.9
+``tex_out_data``                south  M5    310   219.2 to 257.6
+                                       M7    218   219.3 to 257.6
+``blas_*``                      east   M4    211   87.1 to 172.5
+                                       M6    152   88.7 to 172.4
+``reg_*`` (with ``reg_clk``     east   M4    44    2.0 to 39.9
+and ``reg_rst_n``)                     M6    33    2.1 to 40.0
+``scan_en``, ``scan_in``,       east   M4    11    2.1 to 34.5
+``scan_out``                           M6    6     2.2 to 33.9
+``test_mode``                   east   M6    1     35.9
+``clk``                         south  M7    1     150.7
+``rst_n``                       south  M5    1     151.6
+=============================== ====== ===== ===== ===================
 
 The pass-through bus enters and leaves in the same x range, so the neighbouring
-block's wires need no detour. Signals use M2 to M7 and the supply straps M8 and
-M9, so you can route over the block on M8 and M9 only where your grid joins
-its straps.
+block's wires need no detour. The abstract obstructs M1 to M7 over the whole
+outline except the pins, each with the layer's spacing around it. M8 and M9
+are not obstructed. Their only shapes are the block's supply straps, which the
+abstract gives as the pins of ``VDD`` and ``VSS`` (horizontal on M8, vertical
+on M9), so you can route over the block on M8 and M9 between the straps.
 
 Clocks and resets
 -----------------
