@@ -45,6 +45,8 @@ a record of its own below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 17  | a38f371| 3       | 114169| GDS     | +2.9   | +12.8  | 11.2   | 43       | 0     | 17179.8  | 65.9  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 20  | a38f371| 3       | 114169| views   |        |        |        |          |       |          |       |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
@@ -83,6 +85,10 @@ and the steps that trace the design review's rows: every bench item passes,
 mutant 18 is caught, and mutant 10 is the one survivor. No layout was run for
 them, since the RTL did not change.
 
+Run 20 is no layout run. It built the hand-off views from the routed
+database of run 17 and read them back in a small top at SS and FF. Every port
+group has its arcs and leaves the parent its budget.
+
 Records
 -------
 
@@ -103,3 +109,5 @@ Records
   turned toward their inputs (runs 12 to 14).
 * `15_signoff_pass.rst`: the two electrical misses of sign-off 3, the ECO's
   port-net mend, and sign-off 4 (runs 15 to 17).
+* `20_views_read_back.rst`: the hand-off views of run 17, their checks, and
+  the read-back of the timing models against the port budgets.
