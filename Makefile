@@ -315,3 +315,14 @@ region-picture: $(BUILD)/$(README_STAGE).def flow/region_picture.py
 	@mkdir -p $(LOGS)
 	klayout -zz -r flow/region_picture.py -rd def=$(BUILD)/$(README_STAGE).def -rd out=doc/images/tlas_regions.png \
 	  > $(LOGS)/region_picture.log 2>&1
+
+# Windows of the die that the sign-off's sampled DRC has drawn, over the runs given
+# as SEED=FOLDER (each a drc folder of a sign-off run); needs a Python with the
+# KLayout module, such as $PYTHON_EXE.
+DRC_RUNS ?= default=build/signoff/$(DESIGN)/drc
+DRC_MAP ?= build/signoff/drc_windows.txt
+
+.PHONY: drc-windows
+drc-windows: $(BUILD)/1_floorplan.def
+	@mkdir -p $(dir $(DRC_MAP))
+	$${PYTHON_EXE:-python3} flow/drc_windows.py --def $(BUILD)/1_floorplan.def --map $(DRC_MAP) $(DRC_RUNS)
