@@ -215,6 +215,53 @@ CI_DIR := build/ci
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(CI_DIR)/bench
 
+# Testbench at other slice counts
+# The sign-off command builds the bench at the RTL's default of 3 slices and
+# refuses a bench that overrides a parameter, so each build here takes a copy
+# of the top whose default is changed. BENCH_RTL can point at another copy of
+# rtl/ to try the bench on it.
+BENCH_SLICES ?= 6 9
+BENCH_RTL ?= rtl
+BENCH_SLICES_DIR ?= build/bench_slices
+BENCH_SECONDS ?= 600
+BENCH_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeram7_256x32.sv tb/macros/fakeram7_64x256.sv \
+  tests/unit/ICGx1_ASAP7_75t_R.sv tests/unit/INVx1_ASAP7_75t_R.sv tests/unit/AO22x1_ASAP7_75t_R.sv
+BENCH_SOURCES = $(filter-out $(BENCH_RTL)/tlas.sv,$(patsubst rtl/%,$(BENCH_RTL)/%,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('design.json'))['files']))")))
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: bench-slices
+bench-slices:
+	@mkdir -p $(BENCH_SLICES_DIR)
+	@: > $(BENCH_SLICES_DIR)/summary.txt
+	@for slices in $(BENCH_SLICES); do \
+	  dir=$(BENCH_SLICES_DIR)/$$slices; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  sed 's/^\(  parameter int SLICES = \)[0-9]*$$/\1'$$slices'/' $(BENCH_RTL)/tlas.sv > $$dir/tlas.sv; \
+	  grep -qx "  parameter int SLICES = $$slices" $$dir/tlas.sv \
+	    || { echo "bench-slices FAIL: no SLICES default in $(BENCH_RTL)/tlas.sv"; exit 1; }; \
+	  echo "bench-slices: building the bench at $$slices slices, log $$dir/build.log"; \
+	  start=$$(date +%s); \
+	  $(call two_state_build,-Itb $(BENCH_MODELS) $(BENCH_SOURCES) $$dir/tlas.sv tb/tlas_tb.sv,tlas_tb,$$dir/obj) \
+	    > $$dir/build.log 2>&1 \
+	    || { tail -n 20 $$dir/build.log; echo "bench-slices FAIL: the bench did not build at $$slices slices"; exit 1; }; \
+	  echo "bench-slices: built in $$(( $$(date +%s) - start )) s"; \
+	  for run in $(BENCH_RUNS); do \
+	    name=$${run#+test=}; \
+	    timeout $(BENCH_SECONDS) $(call two_state_run,$$dir/obj,tlas_tb,1,$$run +period_ns=0.68) > $$dir/$$name.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status = 0 ] && grep -q "^BENCH PASS" $$dir/$$name.log; then verdict=PASS; else verdict=FAIL; fi; \
+	    printf '%d %-12s %s exit %d\n' $$slices $$name $$verdict $$status | tee -a $(BENCH_SLICES_DIR)/summary.txt; \
+	    [ $$verdict = PASS ] || grep -m 1 "BENCH ERROR\|BENCH FAIL" $$dir/$$name.log; \
+	  done; \
+	  figure=$$(sed -n 's/^FIGURE slice_cycles_per_ray //p' $$dir/workload.log); \
+	  if [ -n "$$figure" ] && awk "BEGIN { exit !($$figure <= 18.0) }"; then verdict=PASS; else verdict=FAIL; fi; \
+	  printf '%d %-12s %s slice_cycles_per_ray %s\n' $$slices figure $$verdict "$${figure:-missing}" \
+	    | tee -a $(BENCH_SLICES_DIR)/summary.txt; \
+	done
+	@if grep -q " FAIL" $(BENCH_SLICES_DIR)/summary.txt; then echo "bench-slices FAIL"; exit 1; fi
+	@echo "bench-slices PASS"
+
 # Continuous integration: the flow at full size through routing and the ECO,
 # the early sign-off on the placed layout, the flow gate, the proof that the
 # flow's last netlist equals the RTL, and the function checks
