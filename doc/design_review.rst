@@ -9,11 +9,11 @@ rules. P1 to P6 came from the protocol models, whose counterexamples are named
 L1-1 to L1-5 and NP-1 to NP-5 in the specification's section on protocol
 verification. Every fix is part of the specification and the interface
 document. The last column names the run and the bench step that creates each
-case, and for R9 to R11 the layout run that shows it. Each of those bench steps was seen to fail on a copy of the RTL, or for S6 of
-a partner model, with that row's fix undone. R3 is not traced, because at the
-built size of 3 slices the world-ray save port cannot limit the rate, so the
-case needs 6 slices or more, which no build of the bench makes. The protocol
-models pass.
+case, and for R9 to R11 the layout run that shows it. Each of those bench
+steps was seen to fail on a copy of the RTL, or for S6 of a partner model, with
+that row's fix undone. At 3 slices the world-ray save port cannot limit the
+rate, so R3 is traced on a build of the block at 6 slices, which ``make
+bench-slices`` makes outside the sign-off command. The protocol models pass.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +54,9 @@ models pass.
      - No resume and no tmax write-back. The save is written once per ray and
        read once per INSTANCE, at most 67% at 6 slices. Stack operations have
        their own channel.
-     - workload with one instance hit per ray, FIGURE slice_cycles_per_ray at
-       most 18: planned
+     - workload at ``SLICES`` = 6 (``make bench-slices``), step
+       ``test_workload`` (one instance hit per ray, slice_cycles_per_ray at
+       most 18): passes
    * - R4
      - A ray retires while its spill of block 0 is still at L1. A new ray with
        the same ID spills and refills block 0, and whichever write lands last,
@@ -290,6 +291,9 @@ reset_both                             both resets at their minimum lengths, ran
                                        register transfer cut in each cycle
 registers                              register map, W1C, idempotent writes, counters         passes
 passthrough                            latency exactly 2 cycles through stalls and resets     passes
+bench at 6 and 9 slices                the nine runs above on builds with ``SLICES`` = 6      pass at 6,
+                                       and 9, with ``make bench-slices``                      workload
+                                                                                              fails at 9
 first synthesis                        cells, flops and area at ``SLICES`` = 6, before scan   made
 first floorplan                        macro legality, channels, utilization                  made
 global route congestion map            overflow over the pass-through corridor                made

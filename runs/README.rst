@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the layout flow on a netlist synthesized from the commit
-given. Slack is setup at SS in func mode with 5% OCV and 20 ps uncertainty,
-ideal clocks before the tree and propagated clocks after it. Hold is at FF.
-Area is standard cells without taps and fill. A run that decided something has
-a record of its own below the table.
+given, except run 18, which is the testbench alone on the RTL. Slack is setup
+at SS in func mode with 5% OCV and 20 ps uncertainty, ideal clocks before the
+tree and propagated clocks after it. Hold is at FF. Area is standard cells
+without taps and fill. A run that decided something has a record of its own
+below the table.
 
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | run | commit | slices  | cells | stage   | WNS ps | stall  | hold   | overflow | DRC   | area um2 | util  |
@@ -45,6 +46,8 @@ a record of its own below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 17  | a38f371| 3       | 114169| GDS     | +2.9   | +12.8  | 11.2   | 43       | 0     | 17179.8  | 65.9  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 18  | c831bea| 6, 9    |       | bench   |        |        |        |          |       |          |       |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
@@ -83,6 +86,11 @@ and the steps that trace the design review's rows: every bench item passes,
 mutant 18 is caught, and mutant 10 is the one survivor. No layout was run for
 them, since the RTL did not change.
 
+Run 18 is ``make bench-slices`` at commit c831bea, which builds the bench on
+copies of the top with ``SLICES`` = 6 and 9. Every run passes at 6 slices with
+18.000 slice cycles per ray. At 9 slices eight runs pass and the workload fails
+at 22.500.
+
 Records
 -------
 
@@ -103,3 +111,6 @@ Records
   turned toward their inputs (runs 12 to 14).
 * `15_signoff_pass.rst`: the two electrical misses of sign-off 3, the ECO's
   port-net mend, and sign-off 4 (runs 15 to 17).
+* `18_bench_at_six_and_nine_slices.rst`: the nine bench runs on builds at 6
+  and 9 slices, the trace of design review row R3, and the workload's miss at
+  9 slices (run 18).
