@@ -215,6 +215,8 @@ xprop:
 # sign-off command, then the project's own checks on the final layout. Only
 # SIGNOFF PASS counts, because an open item is still a miss.
 SIGNOFF_SUMMARY ?= build/signoff/summary.txt
+# --release for the release bars, --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 FINAL_NETLIST := $(VIEWS)/$(DESIGN).v
 
 .PHONY: signoff
@@ -227,16 +229,18 @@ signoff:
 	  test $$verdict = PASS; }; \
 	skipped() { for name in "$$@"; do printf '%-16s FAIL not run, the flow failed\n' $$name >> $(SIGNOFF_SUMMARY); done; }; \
 	if step flow $(MAKE) synth floorplan place cts route eco gds picture views; then \
-	  step sign-off sh -c 'signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	  step sign-off sh -c 'signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	    tail -n 1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"'; \
 	  step scan-sim $(MAKE) scan-sim; \
 	  step targets $(MAKE) targets; \
 	  step check-floorplan $(MAKE) check-floorplan; \
 	  step equiv $(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST); \
+	  step readback $(MAKE) readback; \
 	else \
-	  skipped sign-off scan-sim targets check-floorplan equiv; \
+	  skipped sign-off scan-sim targets check-floorplan equiv readback; \
 	fi; \
 	step xprop $(MAKE) xprop; \
+	step bench-slices $(MAKE) bench-slices; \
 	echo "signoff: summary"; \
 	cat $(SIGNOFF_SUMMARY); \
 	if grep -q " FAIL" $(SIGNOFF_SUMMARY); then echo "signoff: FAIL"; exit 1; fi; \
@@ -338,6 +342,8 @@ ci:
 	@echo "ci: equivalence of the $(CI_LAST) netlist"
 	$(MAKE) $(SCAN_DIR)/$(CI_LAST).v SCAN_STAGE=$(CI_LAST)
 	$(MAKE) equiv EQUIV_NETLIST=$(SCAN_DIR)/$(CI_LAST).v
+	@echo "ci: bench at 6 slices"
+	$(MAKE) bench-slices BENCH_SLICES=6
 	@echo "ci: lock, design, bench, mutants and coverage"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/function
 	@echo "ci: waiting for the early sign-off"
