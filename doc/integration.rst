@@ -17,7 +17,7 @@ which goes to ``build/tlas/``.
 view                file                             made by       contents
 =================== ================================ ============= ==========================================
 layout              ``tlas.gds``                     ``make gds``  the kit's drawn cells, and each macro's
-                                                                   outline, pins and pin labels from its LEF
+                                                                   outline from its LEF
 abstract            ``views/tlas.lef``               ``make        outline, signal pins, supply pins on the
                                                      views``       M8 and M9 straps, M1 to M7 obstructed
 netlist             ``views/tlas.v``                 ``make        the routed netlist with scan, without
@@ -35,9 +35,9 @@ timing, shift       ``views/tlas_shift_ss.lib``,     ``make        every data po
 =================== ================================ ============= ==========================================
 
 The kit ships no layout of the SRAM macros, so the GDS holds each macro as a
-cell with its outline (layer 235/0) and its LEF pins (``M4.PIN``, 40/251) and
-labels. Replace these cells by the macros' own layout when you stream out the
-chip.
+cell with only its outline (layer 235/0) from its LEF. Its pins are in the LEF
+alone, because the LEF pin shapes drawn on M4 break the kit's M4 width rule.
+Replace these cells by the macros' own layout when you stream out the chip.
 
 The constraint files are written back from a session that read the committed
 constraints on the routed layout, one session per mode. They hold resolved
@@ -109,10 +109,30 @@ Clocks and resets
 -----------------
 
 ``clk`` is 0.680 ns and ``reg_clk`` 4.0 ns, asynchronous to each other. In shift
-mode both run at 5.0 ns on the same edge. The block's clock tree has an insertion
-delay of 409.7 to 463.7 ps at SS and 226.8 to 263.1 ps at FF (run 17), and the
-port budgets count from the mean arrival at the registers, so you balance your
-own tree to that mean.
+mode both run at 5.0 ns on the same edge.
+
+The port budgets of the interface document count from the mean arrival of the
+clock at the block's registers, not from the ``clk`` pin. Balance your tree so
+that your registers on the other side of a port see the clock at the same time
+as that mean, that is, drive the block's ``clk`` pin earlier than those
+registers by the mean insertion delay below. The timing models carry the
+block's tree as clock tree path arcs, so a top-level timing run that reads them
+sees the same delays.
+
+============================================ ============== ==============
+clock insertion delay of ``clk``             SS             FF
+============================================ ============== ==============
+mean arrival at the registers                406.7 ps       229.3 ps
+clock tree arcs of the timing models         378.1 to       211.7 to
+                                             428.1 ps       246.6 ps
+registers and macro clock pins, sign-off     409.7 to       226.8 to
+parasitics, derates off                      463.7 ps       263.1 ps
+============================================ ============== ==============
+
+The first two rows come from the timing model runs of run 20 and the third from
+the targets script on run 17 with the parasitics of sign-off 5. The latest
+arrivals are at the instance cache's data macros. ``reg_clk`` reaches its
+registers at a mean of 199.8 ps at SS and 115.0 ps at FF.
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released inside the
 block. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at
@@ -126,12 +146,16 @@ Power
 -----
 
 The specification's static drop limit is 3% of the supply on each rail for the
-whole chip. In a hierarchy the drops of the levels add, so you must give the
-block its share of that limit and feed its M9 straps with at most the rest.
-Sign-off 4, on run 17, passes the block's own limit of 3% with the rails
-fed at their 29 (VDD) and 30 (VSS) M9 pin shapes, at the power of the bench's
-workload (228.0 mW at TT): 2.72% on VDD and 2.73% on VSS. The macros' power is the specification's figure for each, since their
-views are typical only.
+whole chip, and in a hierarchy the drops of the levels add. The block was
+analysed with each rail fed at all of its M9 strap pins (29 for VDD, 30 for
+VSS) at the power of the testbench's workload, 228.0 mW at TT, and drops 2.72%
+on VDD and 2.73% on VSS (sign-off 5). That leaves your grid 0.27% of the
+supply, about 2 mV at 0.7 V, from the bumps to the block's M9 pins, so you must
+land the chip's straps on every M9 pin of the block and keep the bumps above
+it. If your grid cannot hold that, the block's grid must be widened, which
+needs a new layout run. The macros' power in that analysis is the
+specification's figure for each (6.0, 2.0 and 5.0 mW), because their views
+are typical only.
 
 Test
 ----

@@ -20,7 +20,10 @@ Fix
 * The abstract obstructs M1 to M7 over the outline, cut around each pin by the
   layer's spacing, leaves M8 and M9 open, and gives the M8 and M9 straps as the
   supply pins. ``flow/check_abstract.py`` compares it with the DEF's pins.
-* The GDS draws each macro from its LEF (outline, pins and labels).
+* The GDS draws each macro from its LEF (outline, pins and labels). The
+  sign-off's sampled DRC of that GDS then found 24 markers of the M4 width
+  rule (M4.W.5) on the LEF pin shapes, so commit 0b12ff5 keeps only the
+  outline.
 * The constraints are written back once per mode, each in its own session,
   and ``make check-sdc`` fails on a file that is not standalone.
 * Timing models are written per mode and corner (``tlas_ss.lib``,
