@@ -1152,6 +1152,19 @@ least two instance hits. The command channel carries (1 + 1/k) commands per
 18/N cycles, at most one per 2 cycles, and the east port at most one record
 per 2 cycles, both within one per cycle.
 
+The instance cache reserves a result entry for each lookup from its
+acceptance through its three stages, and its ready is registered, so an entry
+serves one lookup every 5 unstalled cycles at best. Its two entries give one
+instance hit every 2.5 cycles, which meets 18/N up to N = 7. At N = 8 and 9
+the rate is 2.5 cycles per transform (20 and 22.5 slice cycles per ray) until
+the cache has a third entry.
+
+The short-stack word also has one port. A PUSH reads and writes it (2
+cycles) and a POP reads it (1 cycle), so a ray with p pushes, q pops and k
+instance hits keeps the port busy (2p + q)/k cycles per transform, which must
+stay within 18/N. The workload run has about 1.2 pushes and 0.2 pops per ray,
+about 2.5 cycles, so at N = 9 it also needs two instance hits per ray.
+
 
 Timing budget per stage
 -----------------------

@@ -88,13 +88,56 @@ no PUSH or POP                              22.903
 two instance hits per ray, 450 rays         22.958
 ==========================================  =====================
 
-Neither the save port nor the short-stack word sets the rate, since both
-copies stay near 2.5 unstalled cycles per record. The cause is open. The
-traversal model keeps one INSTANCE per ray outstanding, and the 64 ray IDs
-may then bound the rate, but no run has measured the IDs in use.
+Neither copy reaches 18, so the save port is not what sets the rate.
+
+Cause at nine slices
+--------------------
+
+A scratch copy of the bench at commit 461a00a and 9 slices printed, for every
+unstalled cycle of the window, why the transform took no ray, and the time
+stamps of every ray from its acceptance to RETIRED. In the 1620 cycles of the window the transform
+took 648 rays and was never full. In each of the other 972 cycles the issue
+slot was empty or still loading its ray part, because the instance cache gave
+a result in only 2 of every 5 cycles while 5 to 13 INSTANCEs waited in the
+lookup queue. All 64 ray IDs were in use in 980 cycles and 63 in the rest. A
+ray took 152.9 unstalled cycles from its acceptance to RETIRED, 39.3 of them
+between the INSTANCE and its issue, so the IDs were used up by rays that
+queued in front of the cache and did not set the rate themselves.
+
+The instance cache reserves a result entry for a lookup from its acceptance
+through its three stages, and registers its ready. An entry therefore serves
+one lookup in 5 unstalled cycles at best (accepted in t, result taken in t + 4,
+next acceptance in t + 5), and the two entries give one instance hit every
+2.5 cycles, which is 2.5 x 9 = 22.5 slice cycles per ray. The limit lies in
+the RTL and holds up to 7 slices (18/7 = 2.57 cycles per ray).
+
+A scratch copy of the RTL gave the cache a third result entry at more than 7
+slices and kept two below. The runs below used seed 1. In the workload with
+two hits, 450 rays each make a second INSTANCE after their second node
+lookup.
+
+=============================================  ==========  ===============  =====================
+build at 9 slices                              workload    cycles per ray   slice_cycles_per_ray
+=============================================  ==========  ===============  =====================
+RTL as committed                               one hit     2.500            22.500
+RTL as committed                               two hits    2.545            22.903
+three result entries                           one hit     2.414            21.722
+three result entries                           two hits    2.028            18.250
+=============================================  ==========  ===============  =====================
+
+With the third entry and one hit per ray, the short-stack macro was busy in
+all 1564 cycles of the window (707 writes and 857 reads). A PUSH reads and
+writes the word and a POP only reads it, so the workload's stack operations
+take 2.4 macro cycles per ray where 9 slices leave 2. With two hits per ray
+the transform was full in 523 of 1314 cycles, and 18.250 is 18 cycles above
+the bound over the window. That remainder was not traced. On the copy with
+the third entry the other eight runs pass at 9 slices, and all nine pass at 3
+and 6 slices (workload 18.000 at both), where its RTL is unchanged.
 
 Not checked
 -----------
 
 The target builds with random initial values and runs with seed 1 only. No
-gate-level run was made at 6 or 9 slices, and no layout at either size.
+gate-level run was made at 6 or 9 slices, and no layout at either size. No
+build was made at 7 or 8 slices, and the third result entry was neither
+synthesized nor checked for equivalence.
