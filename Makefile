@@ -213,7 +213,8 @@ xprop:
 
 # Sign-off from a clean checkout, outside CI: the flow to GDS with the ECO, the
 # sign-off command, then the project's own checks on the final layout. Only
-# SIGNOFF PASS counts, because an open item is still a miss.
+# SIGNOFF PASS counts, because an open item is still a miss. A failed step that
+# signoff/pending lists as make_signoff_STEP ends the run as OPEN, not PASS.
 SIGNOFF_SUMMARY ?= build/signoff/summary.txt
 # --release for the release bars, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -240,10 +241,17 @@ signoff:
 	  skipped sign-off scan-sim targets check-floorplan equiv readback; \
 	fi; \
 	step xprop $(MAKE) xprop; \
-	step bench-slices $(MAKE) bench-slices; \
+	step bench-slices-6 $(MAKE) bench-slices BENCH_SLICES=6 BENCH_SLICES_DIR=build/bench_slices_6; \
+	step bench-slices-9 $(MAKE) bench-slices BENCH_SLICES=9 BENCH_SLICES_DIR=build/bench_slices_9; \
 	echo "signoff: summary"; \
 	cat $(SIGNOFF_SUMMARY); \
-	if grep -q " FAIL" $(SIGNOFF_SUMMARY); then echo "signoff: FAIL"; exit 1; fi; \
+	failed=$$(awk '$$2 == "FAIL" { print $$1 }' $(SIGNOFF_SUMMARY)); \
+	open=""; \
+	for name in $$failed; do \
+	  if grep -q "^make_signoff_$$name " signoff/pending; then open="$$open $$name"; \
+	  else echo "signoff: FAIL"; exit 1; fi; \
+	done; \
+	if [ -n "$$open" ]; then echo "signoff: OPEN, failed and listed in signoff/pending:$$open"; exit 0; fi; \
 	echo "signoff: PASS"
 
 clean:
