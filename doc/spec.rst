@@ -1197,6 +1197,58 @@ reset pins when ``test_mode`` is 1. ``scan_en`` drives every ICG's test enable.
 The scan ports exist in RTL with ``scan_out`` tied low, and the flow connects
 them.
 
+Shift timing
+~~~~~~~~~~~~
+
+The tester shifts the chains with a 5.0 ns period and drives ``clk`` and
+``reg_clk`` with one rising edge. Every time below counts from that edge at the
+block's clock pins and not from the clock's arrival at the registers, because
+the tester sees only the pins. Inside the block the edge reaches the registers 0.41 to
+0.46 ns later at SS and 0.23 to 0.26 ns later at FF (the clock tree of run 17).
+
+==================  ===============================  ====================  ===================================
+port                tester                           after the edge        constraint
+==================  ===============================  ====================  ===================================
+``scan_in[7:0]``    changes the next bit             2.0 to 3.0 ns         input delay 3.0 ns max, 2.0 ns min
+``scan_out[7:0]``   strobes the bit                  4.0 to 5.0 ns         output delay 1.0 ns max, 0 min
+``scan_en``         holds 1                          whole shift           case analysis
+``test_mode``       holds 1                          whole shift           case analysis
+``rst_n``           holds deasserted (1)             whole shift           5.0 ns bound, no removal check
+``reg_rst_n``       holds deasserted (1)             whole shift           5.0 ns bound, no removal check
+functional inputs   drives any value                 whole shift           5.0 ns bound, no hold check
+functional outputs  does not strobe                  whole shift           5.0 ns bound, no hold check
+==================  ===============================  ====================  ===================================
+
+The tester changes ``scan_in`` half a period after the edge, at 2.5 ns, and
+0.5 ns either way is allowed for its edge placement and the board. A bit that
+changes at 3.0 ns must reach the first flop of its chain before the next edge,
+which arrives there at 5.0 ns plus the insertion delay, so setup has 2.0 ns
+plus the insertion delay, less the path through the port buffer and the flop's
+setup time. A bit that changes at 2.0 ns comes 2.0 ns after the edge that
+captured the previous bit, so hold has about 2.0 ns less the insertion delay.
+
+The tester strobes ``scan_out`` at the end of the period, at 4.5 ns, with the
+same 0.5 ns either way. The bit that the last flop of a chain launches on one
+edge must therefore be valid 4.0 ns after it, which is an output delay of
+1.0 ns, and must still be there at 5.0 ns, which is the next edge. The next bit
+leaves the last flop only after the insertion delay and the flop's clock to
+output delay, so the minimum output delay is 0 and the hold check measures
+that margin. ``scan_out[7]`` is timed on ``reg_clk``, because chain 7 ends on
+the register port's flops behind the lockup latch.
+
+The resets, ``scan_en`` and ``test_mode`` change only while the clocks are
+stopped, before the first shift edge, and stay static through the shift. The
+reset pins keep a 5.0 ns bound but no removal check. ``scan_en`` and
+``test_mode`` are set by case analysis.
+
+The functional ports keep the 5.0 ns bound and no hold check in shift mode.
+With ``scan_en`` at 1 every flop loads ``SI``, so a functional input reaches
+only ``D`` pins that ``scan_en`` deselects, and nothing it carries enters a
+chain. In run 17 every shift-mode path from a functional input ends at such a
+``D`` pin, and the two unread address bits (``reg_addr[1:0]``) reach nothing.
+A functional output shows only chain flop values while the chains shift, so
+the tester must mask every functional output during the shift.
+
 
 Memories
 --------
