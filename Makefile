@@ -147,6 +147,23 @@ targets: $(BUILD)/$(TARGETS_STAGE).odb
 	TARGETS_STAGE=$(TARGETS_STAGE) SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics \
 	  $(call layout,flow/check_targets.tcl,$(LOGS)/targets.log)
 
+# Shift-mode timing of the scan ports on the final layout
+# Each corner is timed in a session of its own, because with both loaded the
+# propagated latency of a generated clock mixes them.
+SHIFT_STAGE ?= 5_eco
+SHIFT_SDC ?= constraints/tlas_shift.sdc
+
+.PHONY: shift-ports
+shift-ports: LAYOUT_THREADS = 4
+shift-ports: $(BUILD)/$(SHIFT_STAGE).odb
+	@mkdir -p $(LOGS)
+	@failed=0; for corner in SS FF; do \
+	  echo "shift-ports: $$corner, log $(LOGS)/shift_ports_$$corner.log"; \
+	  SHIFT_CORNER=$$corner SHIFT_STAGE=$(SHIFT_STAGE) SHIFT_SDC=$(SHIFT_SDC) SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics \
+	    $(call layout,flow/shift_ports.tcl,$(LOGS)/shift_ports_$$corner.log) > /dev/null || failed=1; \
+	  grep "^shift-ports" $(LOGS)/shift_ports_$$corner.log || { echo "shift-ports $$corner FAIL: no verdict"; failed=1; }; \
+	done; test $$failed = 0
+
 # Four-state simulation of the RTL: no control output unknown after reset
 XPROP_DIR := $(BUILD)/xprop
 # The bench waits on handshakes, so a hang is cut off and fails.
