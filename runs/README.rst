@@ -45,6 +45,8 @@ a record of its own below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 17  | a38f371| 3       | 114169| GDS     | +2.9   | +12.8  | 11.2   | 43       | 0     | 17179.8  | 65.9  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 19  | 9cfb041| 3       | 114169| GDS     |        |        |        |          |       |          |       |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
@@ -59,7 +61,9 @@ carried the registered form of the ray table's acceptance decision on top of
 ea23cae, which commit 9ef08d0 holds together with the change that run 14
 added. Runs 15 and 16 carried the flow changes of commit a38f371 in earlier
 forms: run 15 kept the port nets at placement alone and did not yet mend them
-at the ECO, and run 16 kept them at every stage.
+at the ECO, and run 16 kept them at every stage. Run 19 is no new layout: it
+times the layout of run 17 in shift mode alone, with the scan data ports' new
+tester timing, so its functional columns are left empty.
 
 Sign-off 4 is the whole sign-off run with ``--record`` on run 17: SIGNOFF PASS,
 28 checks passed and 6 not applicable (``signoff_4_excerpt.txt``). It wrote
@@ -103,3 +107,5 @@ Records
   turned toward their inputs (runs 12 to 14).
 * `15_signoff_pass.rst`: the two electrical misses of sign-off 3, the ECO's
   port-net mend, and sign-off 4 (runs 15 to 17).
+* `19_shift_mode_scan_port_timing.rst`: tester timing on the scan data ports
+  in shift mode, and their setup and hold slack at SS and FF before and after.
