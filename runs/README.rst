@@ -48,6 +48,8 @@ below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 18  | c831bea| 6, 9    |       | bench   |        |        |        |          |       |          |       |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 19  | 9cfb041| 3       | 114169| GDS     |        |        |        |          |       |          |       |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 20  | a38f371| 3       | 114169| views   |        |        |        |          |       |          |       |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
@@ -64,7 +66,9 @@ carried the registered form of the ray table's acceptance decision on top of
 ea23cae, which commit 9ef08d0 holds together with the change that run 14
 added. Runs 15 and 16 carried the flow changes of commit a38f371 in earlier
 forms: run 15 kept the port nets at placement alone and did not yet mend them
-at the ECO, and run 16 kept them at every stage.
+at the ECO, and run 16 kept them at every stage. Run 19 is no new layout: it
+times the layout of run 17 in shift mode alone, with the scan data ports' new
+tester timing, so its functional columns are left empty.
 
 Sign-off 4 is the whole sign-off run with ``--record`` on run 17: SIGNOFF PASS,
 28 checks passed and 6 not applicable (``signoff_4_excerpt.txt``). It wrote
@@ -120,5 +124,7 @@ Records
 * `18_bench_at_six_and_nine_slices.rst`: the nine bench runs on builds at 6
   and 9 slices, the trace of design review row R3, and the workload's miss at
   9 slices (run 18).
+* `19_shift_mode_scan_port_timing.rst`: tester timing on the scan data ports
+  in shift mode, and their setup and hold slack at SS and FF before and after.
 * `20_views_read_back.rst`: the hand-off views of run 17, their checks, and
   the read-back of the timing models against the port budgets.
