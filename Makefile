@@ -251,11 +251,12 @@ signoff:
 	    tail -n 1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"'; \
 	  step scan-sim $(MAKE) scan-sim; \
 	  step targets $(MAKE) targets; \
+	  step shift-ports $(MAKE) shift-ports; \
 	  step check-floorplan $(MAKE) check-floorplan; \
 	  step equiv $(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST); \
 	  step readback $(MAKE) readback; \
 	else \
-	  skipped sign-off scan-sim targets check-floorplan equiv readback; \
+	  skipped sign-off scan-sim targets shift-ports check-floorplan equiv readback; \
 	fi; \
 	step xprop $(MAKE) xprop; \
 	step bench-slices-6 $(MAKE) bench-slices BENCH_SLICES=6 BENCH_SLICES_DIR=build/bench_slices_6; \
