@@ -161,8 +161,57 @@ Test
 ----
 
 The block has 8 scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``,
-stitched by placement. The ``reg_clk`` flops sit at the end of chain 7 behind a
-lockup latch. Drive ``scan_en`` and ``test_mode`` high for shift. With
-``test_mode`` high, the reset synchronizers pass the reset pins straight
-through. Every chain ends on a scan flop's inverting output, so a chain with an
-odd number of flops inverts its data.
+stitched by placement, 22,919 flops in chains of 2,864 and 2,865. The
+``reg_clk`` flops sit at the end of chain 7 behind a lockup latch. Every chain
+ends on a scan flop's inverting output, so a chain with an odd number of flops
+inverts its data.
+
+To shift, stop the clocks, set ``scan_en`` and ``test_mode`` to 1, hold
+``rst_n`` and ``reg_rst_n`` deasserted, and run ``clk`` and ``reg_clk`` at
+5.0 ns with one rising edge. With ``test_mode`` high the reset synchronizers
+pass the reset pins straight through. Mask every functional output while the
+chains shift.
+
+=================== =============================== ===============================
+port                tester action                   time after the edge at the pins
+=================== =============================== ===============================
+``scan_in[7:0]``    changes the next bit            2.0 to 3.0 ns
+``scan_out[7:0]``   strobes the bit                 4.0 to 5.0 ns
+``scan_en``,        held at 1                       whole shift, changed with the
+``test_mode``                                       clocks stopped
+``rst_n``,          held deasserted                 whole shift
+``reg_rst_n``
+=================== =============================== ===============================
+
+In shift mode the scan data ports keep their setup and hold checks against
+these windows. On run 17 with the sign-off parasitics the worst slack of the
+scan ports is setup +2,126.0 ps (``scan_in`` at FF) and hold +169.3 ps (``scan_out[7]``
+at FF), from ``make shift-ports`` (run 19). The derivation is in the specification's section
+on shift timing. The shift-mode models (``tlas_shift_ss.lib`` and
+``tlas_shift_ff.lib``) carry the scan ports' arcs against the shift clocks.
+
+Estimates
+---------
+
+The SRAM macros have typical timing views only. Sign-off derates their cells by
+10% at every corner, so every path into or out of a macro, and the insertion
+delay of the instance cache's data macros, is an estimate. Their power in the
+IR analysis is the specification's figure for each kind, and the power of the
+block (the bench's workload, from a simulation without delays) leaves out
+glitches. The read-back of the timing models uses the placement's wire
+estimate for the parent's side of each port.
+
+Known limits
+------------
+
+* The block is built at 3 slices, which the size rule of the specification
+  gives, and reads 18 slice cycles per ray there and at 6 slices. At 9 slices
+  the workload reads 22.5, because the instance cache takes one lookup every
+  2.5 cycles, so the rate of 18/N holds up to 7 slices (run 18).
+* The sign-off's mutant check leaves one survivor, mutant 10, an inverted clock
+  into one clock gate of the transform's side queue, which no simulation
+  without delays can see.
+* The static drop of the block alone takes 2.73% of the 3% budget (see Power).
+* The sign-off's DRC draws 131 of the die's 651 windows a run. Further draws on
+  the signed-off GDS are recorded in ``runs/README.rst``, and windows that no
+  draw has reached are unchecked.
