@@ -31,6 +31,20 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
+# scan data ports in shift mode, from the tester windows of the specification's
+# shift timing, counted from the clock pins as the tester sees them
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [2.0, 3.0]
+against = "pin"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+against = "pin"
+
 # scan stitched by the layout flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
