@@ -1222,8 +1222,8 @@ the tester sees only the pins. Inside the block the edge reaches the registers 0
 ==================  ===============================  ====================  ===================================
 port                tester                           after the edge        constraint
 ==================  ===============================  ====================  ===================================
-``scan_in[7:0]``    changes the next bit             2.0 to 3.0 ns         input delay 3.0 ns max, 2.0 ns min
-``scan_out[7:0]``   strobes the bit                  4.0 to 5.0 ns         output delay 1.0 ns max, 0 min
+``scan_in[7:0]``    changes the next bit             2.0 to 3.0 ns         input delay 3.0 ns max, 1.5 ns min
+``scan_out[7:0]``   strobes the bit                  4.0 to 5.0 ns         output delay 1.5 ns max, 0 min
 ``scan_en``         holds 1                          whole shift           case analysis
 ``test_mode``       holds 1                          whole shift           case analysis
 ``rst_n``           holds deasserted (1)             whole shift           5.0 ns bound, no removal check
@@ -1231,6 +1231,13 @@ port                tester                           after the edge        const
 functional inputs   drives any value                 whole shift           5.0 ns bound, no hold check
 functional outputs  does not strobe                  whole shift           5.0 ns bound, no hold check
 ==================  ===============================  ====================  ===================================
+
+The constraints count from the mean clock arrival at the registers, as every
+port budget of the block does, and not from the pins. The tree delays that
+arrival by 0.23 to 0.46 ns, so the minimum input delay of ``scan_in`` and the
+maximum output delay of ``scan_out`` are each 0.5 ns wider than the tester
+windows below, which keeps every check at least as strict as it would be at the
+pins.
 
 The tester changes ``scan_in`` half a period after the edge, at 2.5 ns, and
 0.5 ns either way is allowed for its edge placement and the board. A bit that
