@@ -102,3 +102,28 @@ No layout was built with the new constraints, and the flow's own extraction
 was not used.
 The scan shift simulation, which changes ``scan_in`` after each falling edge,
 was not run again. It has no cell delays, so it does not check the windows.
+
+Budgets in the sign-off configuration
+-------------------------------------
+
+The sign-off command holds every port delay against a budget of its
+configuration. The early sign-off of CI on the placed layout failed its
+constraint check on both scan port groups, which had none (``no
+[[timing.port]] gives input_ns``). Commit 7d9368d added budgets from the tester
+windows, counted from the pins. The function checks of CI on that commit then
+failed the lock check, because a configuration that is not locked may not move
+the locked budgets' reference (``timing.port.against``). Commit bdf9fda counts
+the scan ports' delays from the mean clock arrival, as every other port of the
+block, and widens the minimum input delay and the maximum output delay by
+0.5 ns over the tester windows for the tree's 0.23 to 0.46 ns, so that the
+checks are at least as strict as at the pins:
+
+=============  =======================  =======================
+port           before (from the pins)   after (from the mean)
+=============  =======================  =======================
+``scan_in``    2.0 to 3.0 ns            1.5 to 3.0 ns
+``scan_out``   0 to 1.0 ns              0 to 1.5 ns
+=============  =======================  =======================
+
+The slack figures above are those of the pin-referenced constraints. The
+whole sign-off of commit bdf9fda (sign-off 7) times the mean-referenced ones.

@@ -92,6 +92,18 @@ and the steps that trace the design review's rows: every bench item passes,
 mutant 18 is caught, and mutant 10 is the one survivor. No layout was run for
 them, since the RTL did not change.
 
+Sign-off 6 is ``make signoff`` on a clean checkout of commit 6827799 with the
+layout of run 17 rebuilt byte for byte. Its first attempt combined
+``--release`` with ``--record``, which the sign-off command refuses. Its second,
+with ``--record``, was stopped once CI had shown that the shift constraints of
+that commit fail the constraint check. By then 24 checks had passed, drc,
+lvs, gatesim, rtl, equiv, mutants, coverage, slack and goals among them, 6 were
+not applicable (record among them, which wrote the figures it had), and clocks, sdc, constrained and exceptions had not finished. A partial run with ``--record`` on the
+same layout at commit 7d9368d (``--only bench,power,exceptions,constrained,sdc,clocks,slack``)
+then passed every check it ran, sdc with 21 of 21 items, and renewed the
+figures in ``signoff.csv`` that the bench, the workload and the constraints had
+moved (``signoff_6_excerpt.txt``).
+
 Run 18 is ``make bench-slices`` at commit c831bea, which builds the bench on
 copies of the top with ``SLICES`` = 6 and 9. Every run passes at 6 slices with
 18.000 slice cycles per ray. At 9 slices eight runs pass and the workload fails
@@ -128,3 +140,5 @@ Records
   in shift mode, and their setup and hold slack at SS and FF before and after.
 * `20_views_read_back.rst`: the hand-off views of run 17, their checks, and
   the read-back of the timing models against the port budgets.
+* `21_drc_windows.rst`: the sign-off's sampled DRC on the signed-off GDS with
+  further seeds, and the windows that no draw has reached.
