@@ -25,38 +25,39 @@ default  ``--only lvs,drc``             131     131        131           1,326 s
 13       ``--only drc --seed 13 -j 2``  131     95         226           2,540 s
 33       ``--only drc --seed 33 -j 2``  131     68         294           2,190 s
 10       ``--only drc --seed 10 -j 2``  131     48         342           2,532 s
+25       ``--only drc --seed 25 -j 2``  131     36         378           2,184 s
 ======== ============================== ======= ========== ============= ===========
 
 The default draw is the one that every whole sign-off run makes, sign-off 7
-among them. ``make drc-windows`` over the four runs ends in ``drc-windows FAIL:
-309 windows were never drawn``: 342 of the 651 windows have been checked.
+among them. ``make drc-windows`` over the five runs ends in ``drc-windows FAIL:
+273 windows were never drawn``: 378 of the 651 windows have been checked.
 
 Every run passed: no marker in a rule that stock blocks do not break.
 
 The map below gives, north up, how often each window was drawn (``.`` for
 never), with the column index along the bottom::
 
-  20 . . . 1 1 1 1 2 . . 2 2 2 . 1 1 . 1 1 2 1 1 1 . . 2 1 . . . .
-  19 . . . 1 1 1 3 2 1 2 1 . 1 2 1 1 . 2 . 2 1 . . 1 1 2 1 1 1 . 1
-  18 1 . 1 . . 2 4 1 . . . 1 3 1 2 . . 1 2 1 1 1 1 2 2 . 2 4 3 . .
-  17 . . . . . 1 1 1 . . . 2 1 . 2 1 . 1 1 . 1 2 3 1 1 2 1 2 1 . 1
-  16 1 . . . . . 1 1 . . . 1 1 3 1 1 1 1 . . . 3 . 1 1 2 2 . 2 1 1
-  15 . . . . . 1 . 1 . . 1 2 2 1 3 1 2 . 1 . . 1 1 . 2 2 1 2 2 . .
-  14 1 . . . . 2 1 1 . . . 2 2 1 . 1 1 . . . . 1 1 1 1 1 . . . 2 2
-  13 2 1 . 1 1 1 2 1 1 . . 3 4 3 . . . . . . 1 1 1 1 1 1 1 1 . . .
-  12 3 1 1 . 1 2 . 3 . . . 3 3 . 1 . . . . . . 2 1 1 1 2 3 1 . 1 3
-  11 1 . 1 . . . . 2 . . . 3 1 3 . . . . 1 . . 1 2 . 1 3 . 1 2 1 1
-  10 4 1 . . . 2 1 . . . . 2 2 1 . . . . 1 1 . 2 1 . . 1 2 1 1 . .
-   9 3 . . . . 2 . 1 . . . 2 3 1 1 . 2 1 1 1 3 1 2 3 2 1 2 2 3 2 2
-   8 1 . . . . 3 . 2 . . 1 2 . 1 . 1 1 . . . . 1 . 2 1 1 2 2 2 1 1
-   7 . . . . 1 . 1 . . . 1 2 . . . . . . . . 2 1 1 1 4 . 1 2 1 . .
-   6 . . . . . . 1 1 . . . 1 . . . . 1 . . . 1 2 1 . 2 2 1 1 1 1 .
-   5 . . . . 1 . . . . . . 1 1 1 . . . . . . . 1 1 . 2 3 1 2 2 1 .
-   4 1 . . . . 1 1 1 . . . . 1 . . . 1 . . . . . 1 2 1 . . 2 2 1 1
-   3 . . . . . 3 1 . . . . . . . . . 3 . . . . 1 1 2 3 2 2 1 2 1 1
-   2 . 1 . . . 2 3 2 1 . . 1 . . . . 1 . . . . . 1 2 . 1 1 1 2 . .
-   1 1 2 . 2 2 1 1 2 3 1 . . . . . 1 . . . . . . 1 2 4 3 2 2 . 1 .
-   0 . . 3 3 2 2 . 2 1 2 . . . . . . . . . . 1 . 1 1 1 2 1 . . . .
+  20 . . . 1 1 1 2 2 . 1 2 2 2 1 1 1 . 1 1 2 1 1 1 1 1 2 1 . . . .
+  19 . . . 1 1 2 3 2 1 2 2 1 2 2 1 1 1 2 1 3 1 . . 1 2 2 1 1 1 . 1
+  18 1 . 1 . . 2 4 1 . . . 1 4 1 3 . . 2 2 1 2 1 2 3 2 . 3 4 3 . .
+  17 1 . . . . 2 1 1 . . . 2 2 . 2 1 . 2 2 . 1 2 4 2 1 3 1 3 1 1 1
+  16 1 . . . . 1 2 2 . . 1 1 1 4 1 2 1 1 . . . 4 . 2 1 3 3 1 2 1 2
+  15 . . . . 1 1 1 1 . . 1 2 3 2 3 2 3 1 1 . . 1 2 . 2 2 1 2 3 1 .
+  14 1 . . . . 2 1 1 . . . 2 2 2 . 1 1 . 1 . . 2 2 2 1 1 . . . 3 2
+  13 3 1 . 1 1 1 2 2 1 . 1 4 4 3 . . . . . . 1 1 1 2 1 1 2 1 1 1 1
+  12 4 1 1 . 1 2 . 3 . . 1 3 3 1 1 . . . . . . 2 1 1 2 2 3 1 . 1 3
+  11 1 . 1 . . . . 2 . . . 3 1 3 . . . . 1 . . 1 2 1 1 3 . 1 2 1 1
+  10 4 2 . . . 2 1 1 . . . 2 3 2 . . . . 1 1 . 3 1 . . 2 2 1 1 . .
+   9 4 . . . . 2 . 1 . . . 2 3 2 1 . 3 1 2 2 3 2 2 3 2 2 2 3 4 3 2
+   8 1 . . . . 3 1 2 . . 1 3 1 1 . 1 2 . . . . 1 1 2 2 1 2 2 3 1 2
+   7 . . . . 1 . 2 . . . 1 3 1 . . . . . . . 3 1 1 1 4 . 2 2 2 . .
+   6 . . . . . . 1 1 . . . 1 . . . . 2 . . . 1 2 2 . 3 3 1 1 1 1 .
+   5 . . . . 1 . 1 . . . . 2 2 1 . . . . . . . 1 2 . 2 3 1 2 2 1 .
+   4 1 . . . . 1 1 1 1 . . . 1 . . . 2 . . . . . 1 2 1 . . 2 2 2 2
+   3 . . . . . 3 2 . . . . 1 . . . . 3 . . . . 1 1 2 4 2 2 1 2 1 2
+   2 . 1 . . . 2 4 2 1 . . 1 . . . . 1 1 . . . . 1 2 . 1 1 2 3 . .
+   1 2 2 . 2 2 1 2 2 3 1 . . . . . 1 . . . . 1 . 1 2 5 3 3 2 1 1 .
+   0 . . 3 3 2 3 1 3 1 2 . . . . . . . . . . 1 . 1 1 1 2 1 . . . .
      0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6 7 8 9 0
 
 Why the rest was not drawn
