@@ -4,7 +4,7 @@ Trapani-TLAS integration notes
 You place ``tlas`` once per SM as a hard macro. This page lists what the SM
 integration needs beyond the interface document. Figures that rest on a layout
 run name it. The views below were built from run 17, whose layout passed the
-whole sign-off (sign-off 4).
+whole sign-off with the release bars (sign-off 7).
 
 Hand-off views
 --------------
@@ -148,9 +148,9 @@ Power
 The specification's static drop limit is 3% of the supply on each rail for the
 whole chip, and in a hierarchy the drops of the levels add. The block was
 analysed with each rail fed at all of its M9 strap pins (29 for VDD, 30 for
-VSS) at the power of the testbench's workload, 228.0 mW at TT, and drops 2.72%
-on VDD and 2.73% on VSS (sign-off 5). That leaves your grid 0.27% of the
-supply, about 2 mV at 0.7 V, from the bumps to the block's M9 pins, so you must
+VSS) at the power of the testbench's workload, 227.9 mW at TT, and drops 2.73%
+on VDD and 2.74% on VSS (sign-off 7). That leaves your grid 0.26% of the
+supply, about 1.8 mV at 0.7 V, from the bumps to the block's M9 pins, so you must
 land the chip's straps on every M9 pin of the block and keep the bumps above
 it. If your grid cannot hold that, the block's grid must be widened, which
 needs a new layout run. The macros' power in that analysis is the
@@ -185,8 +185,8 @@ port                tester action                   time after the edge at the p
 
 In shift mode the scan data ports keep their setup and hold checks against
 these windows. On run 17 with the sign-off parasitics the worst slack of the
-scan ports is setup +2,126.0 ps (``scan_in`` at FF) and hold +169.3 ps (``scan_out[7]``
-at FF), from ``make shift-ports`` (run 19). The derivation is in the specification's section
+scan ports is setup +1,766.8 ps (``scan_in`` at SS) and hold +51.4 ps (``scan_out``
+at FF), from ``make shift-ports`` in sign-off 7. The derivation is in the specification's section
 on shift timing. The shift-mode models (``tlas_shift_ss.lib`` and
 ``tlas_shift_ff.lib``) carry the scan ports' arcs against the shift clocks.
 
@@ -211,7 +211,7 @@ Known limits
 * The sign-off's mutant check leaves one survivor, mutant 10, an inverted clock
   into one clock gate of the transform's side queue, which no simulation
   without delays can see.
-* The static drop of the block alone takes 2.73% of the 3% budget (see Power).
-* The sign-off's DRC draws 131 of the die's 651 windows a run. Further draws on
-  the signed-off GDS are recorded in ``runs/README.rst``, and windows that no
-  draw has reached are unchecked.
+* The static drop of the block alone takes 2.74% of the 3% budget (see Power).
+* The sign-off's DRC draws 131 of the die's 651 windows a run. Five runs on the
+  signed-off GDS drew 378 windows, all clean, and the other 273 are unchecked
+  by the deck (``runs/21_drc_windows.rst``).

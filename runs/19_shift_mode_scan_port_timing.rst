@@ -125,5 +125,13 @@ port           before (from the pins)   after (from the mean)
 ``scan_out``   0 to 1.0 ns              0 to 1.5 ns
 =============  =======================  =======================
 
-The slack figures above are those of the pin-referenced constraints. The
-whole sign-off of commit bdf9fda (sign-off 7) times the mean-referenced ones.
+The slack figures above are those of the pin-referenced constraints. In
+sign-off 7, with the mean-referenced ones, the sign-off command passed sdc (21
+of 21 items) and slack (42 of 42), and ``make shift-ports`` gave:
+
+=========  ======  =============  ============  ==============  =============
+corner     unit    scan_in setup  scan_in hold  scan_out setup  scan_out hold
+=========  ======  =============  ============  ==============  =============
+SS         ps      1,766.8        1,444.4       3,086.2         112.0
+FF         ps      1,861.4        1,474.3       3,286.7         51.4
+=========  ======  =============  ============  ==============  =============

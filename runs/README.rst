@@ -104,6 +104,17 @@ then passed every check it ran, sdc with 21 of 21 items, and renewed the
 figures in ``signoff.csv`` that the bench, the workload and the constraints had
 moved (``signoff_6_excerpt.txt``).
 
+Sign-off 7 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of commit 4a5ba63 (the commit of the record; its flow,
+constraints, RTL and bench are those of commit bdf9fda). The run started on
+commit bdf9fda, and the record file of commit 4a5ba63, the only difference, was
+put into its checkout while the run was under way, before its record check.
+The layout is run 17's, byte for byte (routed DEF and GDS alike). The sign-off
+command ended in SIGNOFF PASS with the release bars: 29 checks passed, record
+among them (17 of 17 items), and 5 not applicable. Every own step of ``make
+signoff`` passed but the bench at 9 slices, whose workload miss is listed in
+``signoff/pending``, so the run ends OPEN (``signoff_7_excerpt.txt``).
+
 Run 18 is ``make bench-slices`` at commit c831bea, which builds the bench on
 copies of the top with ``SLICES`` = 6 and 9. Every run passes at 6 slices with
 18.000 slice cycles per ray. At 9 slices eight runs pass and the workload fails
