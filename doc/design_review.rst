@@ -291,9 +291,11 @@ reset_both                             both resets at their minimum lengths, ran
                                        register transfer cut in each cycle
 registers                              register map, W1C, idempotent writes, counters         passes
 passthrough                            latency exactly 2 cycles through stalls and resets     passes
-bench at 6 and 9 slices                the nine runs above on builds with ``SLICES`` = 6      pass at 6,
-                                       and 9, with ``make bench-slices``                      workload
-                                                                                              fails at 9
+bench at 6 to 9 slices                 the nine runs above on builds with ``SLICES`` = 6      pass at 6
+                                       to 9, with ``make bench-slices`` (runs 18 and 22)      and 7,
+                                                                                              workload
+                                                                                              fails at 8
+                                                                                              and 9
 first synthesis                        cells, flops and area at ``SLICES`` = 6, before scan   made
 first floorplan                        macro legality, channels, utilization                  made
 global route congestion map            overflow over the pass-through corridor                made

@@ -205,9 +205,13 @@ Known limits
 ------------
 
 * The block is built at 3 slices, which the size rule of the specification
-  gives, and reads 18 slice cycles per ray there and at 6 slices. At 9 slices
-  the workload reads 22.5, because the instance cache takes one lookup every
-  2.5 cycles, so the rate of 18/N holds up to 7 slices (run 18).
+  gives, and reads 18 slice cycles per ray there and at 6 and 7 slices. Above
+  7 slices the RTL has four instance result entries and two banks for the
+  world-ray save and the short stacks (19 macros); the workload, with one
+  instance hit per ray, then reads 18.086 at 8 slices and 18.264 at 9 (run
+  22), because each ray makes two transfers on the command channel and two on
+  its response channel, which at 9 slices is one on each in every cycle, and
+  the 64 ray IDs bound the rate over the round trip.
 * The sign-off's mutant check leaves one survivor, mutant 10, an inverted clock
   into one clock gate of the transform's side queue, which no simulation
   without delays can see.

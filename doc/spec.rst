@@ -438,6 +438,14 @@ The ray stack keeps two 64x256 macros, both addressed by ray ID:
 The short-stack macro has no write mask, so a PUSH reads, modifies and writes
 the word.
 
+Above 7 slices each of the two has a second 64x256 macro: the even bank keeps
+the rays with an even ID and the odd bank those with an odd ID, each at the
+ray's address. A write and a read of rays of opposite parity then share a
+cycle: a ray write with an INSTANCE read in the save, and the second stage's
+write with the next request's read in the short stacks. A refill's write still
+holds both short-stack banks for its cycle, since it takes the second stage.
+The block is built at 3 slices, with one bank each.
+
 Stack operations
 ~~~~~~~~~~~~~~~~
 
@@ -1146,24 +1154,36 @@ N    k = 1   k = 2   k = 4
 9    100%    75%     63%
 ===  ======  ======  ======
 
-The port has room for any k up to N = 8. At N = 9 a ray with one instance hit
-fills the port exactly, so the sustained workload at N = 9 needs rays with at
-least two instance hits. The command channel carries (1 + 1/k) commands per
-18/N cycles, at most one per 2 cycles, and the east port at most one record
-per 2 cycles, both within one per cycle.
+One port has room for any k up to N = 8. At N = 9 a ray with one instance hit
+fills it exactly, so above 7 slices the save has two banks (see Ray stack),
+and a ray write and an INSTANCE read of opposite parity share a cycle. The east
+port carries at most one record per 2 cycles, within one per cycle.
 
 The instance cache reserves a result entry for each lookup from its
 acceptance through its three stages, and its ready is registered, so an entry
-serves one lookup every 5 unstalled cycles at best. Its two entries give one
-instance hit every 2.5 cycles, which meets 18/N up to N = 7. At N = 8 and 9
-the rate is 2.5 cycles per transform (20 and 22.5 slice cycles per ray) until
-the cache has a third entry.
+serves one lookup every 5 unstalled cycles at best. Two entries give one
+instance hit every 2.5 cycles, which meets 18/N up to N = 7, so the cache has
+two up to 7 slices and four above (one every 1.25 cycles).
 
 The short-stack word also has one port. A PUSH reads and writes it (2
 cycles) and a POP reads it (1 cycle), so a ray with p pushes, q pops and k
 instance hits keeps the port busy (2p + q)/k cycles per transform, which must
 stay within 18/N. The workload run has about 1.2 pushes and 0.2 pops per ray,
-about 2.5 cycles, so at N = 9 it also needs two instance hits per ray.
+about 2.5 cycles, more than the 2.0 of N = 9. Above 7 slices the short stacks
+have two banks as well, so that the second stage's write and the next
+request's read share a cycle when their rays' parities differ.
+
+The command channel and the command response channel each carry (1 + 1/k)
+transfers per transform: an INSTANCE and 1/k of the ray's RETIRE, and their
+SENT or CULLED and RETIRED responses. With one instance hit per ray that is two
+transfers per 18/N cycles on each, and each takes one per cycle at most: 67%
+of the cycles at N = 6, 89% at N = 8 and every cycle at N = 9. A ray holds its ID from its record to its
+RETIRED, so by Little's law the 64 IDs carry at most 64 rays per mean round
+trip, and 18/N cycles per ray needs a round trip of at most 64 x 18/N cycles
+(192 at N = 6, 144 at N = 8, 128 at N = 9). The waits at channels this full
+lengthen the round trip, so with one instance hit per ray the rate falls short
+of 18/N at N = 8 and 9 by the round trip's excess over that bound; run 22
+gives the figures.
 
 
 Timing budget per stage
@@ -1286,7 +1306,9 @@ short stacks       ``fakeram7_64x256``    1      by ray ID           5 mW
 =================  =====================  =====  ==================  ===========
 
 The 17 macros draw about 88 mW at full rate (12 x 6 + 3 x 2 + 2 x 5), an
-estimate for the IR analysis. The kit's models OR each write into the old word,
+estimate for the IR analysis. Above 7 slices the save and the short stacks
+take a second macro each (19 macros, see Ray stack); the block is built at 3
+slices. The kit's models OR each write into the old word,
 and ``fakeram7_64x256`` ships no model, so the project keeps its own overwrite
 models in ``tb/macros/`` with the kit's module names. They are used in every
 RTL and netlist simulation. A write overwrites the word, an edge with ``ce_in``

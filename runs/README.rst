@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the layout flow on a netlist synthesized from the commit
-given, except run 18, which is the testbench alone on the RTL. Slack is setup
+given, except runs 18 and 22, which are the testbench alone on the RTL. Slack is setup
 at SS in func mode with 5% OCV and 20 ps uncertainty, ideal clocks before the
 tree and propagated clocks after it. Hold is at FF. Area is standard cells
 without taps and fill. A run that decided something has a record of its own
@@ -51,6 +51,8 @@ below the table.
 | 19  | 9cfb041| 3       | 114169| GDS     |        |        |        |          |       |          |       |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 20  | a38f371| 3       | 114169| views   |        |        |        |          |       |          |       |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 22  | 75af56d| 6 to 9  |       | bench   |        |        |        |          |       |          |       |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
@@ -124,6 +126,13 @@ Run 20 is no layout run. It built the hand-off views from the routed
 database of run 17 and read them back in a small top at SS and FF. Every port
 group has its arcs and leaves the parent its budget.
 
+Run 22 is ``make bench-slices`` at commit 75af56d, whose RTL has four instance
+result entries and banked save and short-stack macros above 7 slices. Every
+run passes at 6 and 7 slices with 18.000 slice cycles per ray; at 8 and 9
+slices eight runs pass and the workload reads 18.086 and 18.264. At 3 slices
+that commit synthesizes to the signed-off netlist byte for byte, so the
+layout of run 17 stands.
+
 Records
 -------
 
@@ -153,3 +162,5 @@ Records
   the read-back of the timing models against the port budgets.
 * `21_drc_windows.rst`: the sign-off's sampled DRC on the signed-off GDS with
   further seeds, and the windows that no draw has reached.
+* `22_bench_above_seven_slices.rst`: the RTL above 7 slices, the bench at 6 to
+  9 slices, and why the workload still misses at 8 and 9 (run 22).
