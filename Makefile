@@ -88,7 +88,7 @@ $(BUILD)/$(DESIGN).png: $(call stamps,$(BUILD)/5_eco.def flow/picture.tcl)
 
 # Hand-off views: abstract, netlist, parasitics, constraints per mode, and timing
 # models per mode at SS and FF
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef _func.sdc _shift.sdc \
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef _func_ss.sdc _func_ff.sdc _shift_ss.sdc _shift_ff.sdc \
   _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib)
 TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
@@ -108,18 +108,53 @@ standalone_sdc = if grep -n -E '/opt|/var|/work' $(1) \
   || grep -v -E '^\s*\#' $(1) | sed -E 's/\{[^}]*\}/{}/g' | grep -n -E 'source|[$$]'; then \
   echo "FAIL sdc: $(1) is not standalone"; exit 1; fi
 
-# One session per mode; the shift constraints are read from the checkout
-$(VIEWS)/$(DESIGN)_%.sdc: $(call stamps,$(BUILD)/5_eco.odb $(FUNC_SDC) $(FLOW_COMMON) flow/mode_sdc.tcl)
+# One session per mode and corner, named MODE_CORNER; the shift constraints are
+# read from the checkout
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef $(call stamps,$(BUILD)/5_eco.odb $(FUNC_SDC) $(FLOW_COMMON) flow/mode_sdc.tcl)
 	@mkdir -p $(LOGS) $(VIEWS)
-	VIEW_MODE=$* $(call layout,flow/mode_sdc.tcl,$(LOGS)/sdc_$*.log)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(call layout,flow/mode_sdc.tcl,$(LOGS)/sdc_$*.log)
 	@$(call standalone_sdc,$@)
 
-SDC_FILES ?= $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+SDC_FILES ?= $(addprefix $(VIEWS)/$(DESIGN)_,func_ss.sdc func_ff.sdc shift_ss.sdc shift_ff.sdc)
 
 .PHONY: check-sdc
 check-sdc:
 	@for file in $(SDC_FILES); do $(call standalone_sdc,$$file); done
 	@echo "check-sdc PASS: $(SDC_FILES)"
+
+# Read the hand-off constraints back on the hand-off netlist and SPEF, one mode
+# and corner a session, and compare them with the committed constraints on the
+# routed database
+# The views are not prerequisites, so that a missing file fails the check
+# instead of starting the flow.
+SDC_READBACK_DIR ?= $(BUILD)/sdc_readback
+SDC_READBACK_MODES ?= func shift
+SDC_READBACK_CORNERS ?= SS FF
+SDC_READBACK_VIEWS ?= $(VIEWS)
+
+.PHONY: sdc-readback
+sdc-readback: LAYOUT_THREADS = 4
+sdc-readback:
+	@mkdir -p $(SDC_READBACK_DIR)
+	@failed=0; for mode in $(SDC_READBACK_MODES); do for corner in $(SDC_READBACK_CORNERS); do \
+	  sdc=$(SDC_READBACK_VIEWS)/$(DESIGN)_$${mode}_$$(echo $$corner | tr A-Z a-z).sdc; \
+	  for side in committed handoff; do \
+	    log=$(SDC_READBACK_DIR)/$${mode}_$${corner}_$$side.log; \
+	    echo "sdc-readback: $$mode at $$corner, $$side constraints, log $$log"; \
+	    SDC_READBACK_MODE=$$mode SDC_READBACK_CORNER=$$corner SDC_READBACK_SIDE=$$side \
+	    SDC_READBACK_SDC=$$sdc SDC_READBACK_DIR=$(SDC_READBACK_DIR) \
+	      $(call layout,flow/sdc_readback.tcl,$$log) > /dev/null; status=$$?; \
+	    [ $$status = 0 ] || break; \
+	  done; \
+	  grep -E "^sdc-readback: $$mode $$corner committed" $$log \
+	    || { [ $$status != 0 ] || echo "FAIL sdc-readback: $$mode $$corner: no comparison in $$log"; failed=1; }; \
+	  grep -E "^FAIL" $$log \
+	    || { [ $$status = 0 ] || echo "FAIL sdc-readback: $$mode $$corner ($$side): exit $$status, see $$log"; }; \
+	  [ $$status = 0 ] || failed=1; \
+	done; done; \
+	if [ $$failed != 0 ]; then echo "FAIL sdc-readback"; exit 1; fi
+	@echo "sdc-readback PASS"
 
 # A stem of ss or ff is the function mode, shift_ss or shift_ff the shift mode
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(call stamps,$(BUILD)/5_eco.odb $(FUNC_SDC) $(FLOW_COMMON) flow/timing_model.tcl)
@@ -255,8 +290,9 @@ signoff:
 	  step check-floorplan $(MAKE) check-floorplan; \
 	  step equiv $(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST); \
 	  step readback $(MAKE) readback; \
+	  step sdc-readback $(MAKE) sdc-readback; \
 	else \
-	  skipped sign-off scan-sim targets shift-ports check-floorplan equiv readback; \
+	  skipped sign-off scan-sim targets shift-ports check-floorplan equiv readback sdc-readback; \
 	fi; \
 	step xprop $(MAKE) xprop; \
 	step bench-slices-6 $(MAKE) bench-slices BENCH_SLICES=6 BENCH_SLICES_DIR=build/bench_slices_6; \

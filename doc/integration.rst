@@ -24,10 +24,10 @@ netlist             ``views/tlas.v``                 ``make        the routed ne
                                                      views``       fill, decap and taps
 parasitics          ``views/tlas.spef``              ``make        extracted from the routed layout
                                                      views``
-constraints, func   ``views/tlas_func.sdc``          ``make        function mode, standalone
-                                                     views``
-constraints, shift  ``views/tlas_shift.sdc``         ``make        scan shift mode, standalone
-                                                     views``
+constraints, func   ``views/tlas_func_ss.sdc``,      ``make        function mode, standalone, one file
+                    ``views/tlas_func_ff.sdc``       views``       per corner
+constraints, shift  ``views/tlas_shift_ss.sdc``,     ``make        scan shift mode, standalone, one file
+                    ``views/tlas_shift_ff.sdc``      views``       per corner
 timing, func        ``views/tlas_ss.lib``,           ``make        every data port against ``clk`` or
                     ``views/tlas_ff.lib``            views``       ``reg_clk`` in function mode
 timing, shift       ``views/tlas_shift_ss.lib``,     ``make        every data port against the 5.0 ns shift
@@ -39,12 +39,16 @@ cell with only its outline (layer 235/0) from its LEF. Its pins are in the LEF
 alone, because the LEF pin shapes drawn on M4 break the kit's M4 width rule.
 Replace these cells by the macros' own layout when you stream out the chip.
 
-The constraint files are written back from a session that read the committed
-constraints on the routed layout, one session per mode. They hold resolved
-values and name no file. Port delays keep their reference to the register
-clock pin nearest the mean clock arrival, so they hold at every corner.
-``make check-sdc`` fails on a constraint file that names a path, sources a
-file or uses a Tcl variable. Cell names from synthesis contain a dollar sign
+The constraint files are written back from a session that read the routed
+layout, its parasitics and the committed constraints, one session per mode and
+corner. They hold resolved values and name no file. Each port delay counts
+from the clock pin of the register nearest the mean clock arrival, and that
+register differs between SS and FF, so use the file of the corner that you
+time. ``make check-sdc`` fails on a constraint file that names a path, sources
+a file or uses a Tcl variable, and ``make sdc-readback`` times the block with
+each file, the hand-off netlist and the SPEF, and fails where a slack of the
+block, a path group or a data port differs by more than 1 ps from the
+committed constraints (run 23). Cell names from synthesis contain a dollar sign
 inside braces (for example ``north_stage[119]$_DFF_P_``), which Tcl does not
 substitute.
 
@@ -212,6 +216,10 @@ Known limits
   22), because each ray makes two transfers on the command channel and two on
   its response channel, which at 9 slices is one on each in every cycle, and
   the 64 ray IDs bound the rate over the round trip.
+* The SPEF is the layout flow's extraction. With it, and the SS constraints,
+  the worst setup slack of the block alone is -0.21 ps at ``l1_req_addr[13]``,
+  where the sign-off's own extraction gives +11.0 ps for the whole block (run
+  23). Allow for that difference in a flat timing run of the SM.
 * The sign-off's mutant check leaves one survivor, mutant 10, an inverted clock
   into one clock gate of the transform's side queue, which no simulation
   without delays can see.

@@ -54,6 +54,8 @@ below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 22  | 75af56d| 6 to 9  |       | bench   |        |        |        |          |       |          |       |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 23  | b46f69d| 3       | 114169| views   |        |        |        |          |       |          |       |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
@@ -126,6 +128,12 @@ Run 20 is no layout run. It built the hand-off views from the routed
 database of run 17 and read them back in a small top at SS and FF. Every port
 group has its arcs and leaves the parent its budget.
 
+Run 23 reads the hand-off SDC files back in timing sessions at SS and FF
+(``make sdc-readback``) on the layout of run 17. The first form of the files,
+one per mode resolved at SS, missed the committed constraints' port slacks at
+FF by up to 4.07 ps. The files are now written per mode and corner with the
+parasitics read first, and every slack then agrees.
+
 Run 22 is ``make bench-slices`` at commit 75af56d, whose RTL has four instance
 result entries and banked save and short-stack macros above 7 slices. Every
 run passes at 6 and 7 slices with 18.000 slice cycles per ray; at 8 and 9
@@ -164,3 +172,5 @@ Records
   further seeds, and the windows that no draw has reached.
 * `22_bench_above_seven_slices.rst`: the RTL above 7 slices, the bench at 6 to
   9 slices, and why the workload still misses at 8 and 9 (run 22).
+* `23_handoff_sdc_read_back.rst`: the hand-off SDC files timed against the
+  committed constraints, and why they are now written per corner (run 23).
