@@ -4,7 +4,7 @@ Trapani-TLAS integration notes
 You place ``tlas`` once per SM as a hard macro. This page lists what the SM
 integration needs beyond the interface document. Figures that rest on a layout
 run name it. The views below were built from run 17, whose layout passed the
-whole sign-off with the release bars (sign-off 7).
+whole sign-off with the release bars (sign-offs 7 and 9).
 
 Hand-off views
 --------------
@@ -224,6 +224,6 @@ Known limits
   into one clock gate of the transform's side queue, which no simulation
   without delays can see.
 * The static drop of the block alone takes 2.74% of the 3% budget (see Power).
-* The sign-off's DRC draws 131 of the die's 651 windows a run. Five runs on the
-  signed-off GDS drew 378 windows, all clean, and the other 273 are unchecked
+* The sign-off's DRC draws 131 of the die's 651 windows a run. Nine runs on the
+  signed-off GDS drew 449 windows, all clean, and the other 202 are unchecked
   by the deck (``runs/21_drc_windows.rst``).

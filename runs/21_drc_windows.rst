@@ -26,38 +26,43 @@ default  ``--only lvs,drc``             131     131        131           1,326 s
 33       ``--only drc --seed 33 -j 2``  131     68         294           2,190 s
 10       ``--only drc --seed 10 -j 2``  131     48         342           2,532 s
 25       ``--only drc --seed 25 -j 2``  131     36         378           2,184 s
+3        ``--only drc --seed 3 -j 2``   131     25         403           2,086 s
+29       ``--only drc --seed 29 -j 2``  131     19         422           2,497 s
+9        ``--only drc --seed 9 -j 2``   131     14         436           2,284 s
+4        ``--only drc --seed 4 -j 2``   131     13         449           2,071 s
 ======== ============================== ======= ========== ============= ===========
 
 The default draw is the one that every whole sign-off run makes, sign-off 7
-among them. ``make drc-windows`` over the five runs ends in ``drc-windows FAIL:
-273 windows were never drawn``: 378 of the 651 windows have been checked.
+among them. ``make drc-windows`` over the nine runs ends in ``drc-windows FAIL:
+202 windows were never drawn``: 449 of the 651 windows have been checked. The
+last four seeds follow the greedy order given below.
 
 Every run passed: no marker in a rule that stock blocks do not break.
 
 The map below gives, north up, how often each window was drawn (``.`` for
 never), with the column index along the bottom::
 
-  20 . . . 1 1 1 2 2 . 1 2 2 2 1 1 1 . 1 1 2 1 1 1 1 1 2 1 . . . .
-  19 . . . 1 1 2 3 2 1 2 2 1 2 2 1 1 1 2 1 3 1 . . 1 2 2 1 1 1 . 1
-  18 1 . 1 . . 2 4 1 . . . 1 4 1 3 . . 2 2 1 2 1 2 3 2 . 3 4 3 . .
-  17 1 . . . . 2 1 1 . . . 2 2 . 2 1 . 2 2 . 1 2 4 2 1 3 1 3 1 1 1
-  16 1 . . . . 1 2 2 . . 1 1 1 4 1 2 1 1 . . . 4 . 2 1 3 3 1 2 1 2
-  15 . . . . 1 1 1 1 . . 1 2 3 2 3 2 3 1 1 . . 1 2 . 2 2 1 2 3 1 .
-  14 1 . . . . 2 1 1 . . . 2 2 2 . 1 1 . 1 . . 2 2 2 1 1 . . . 3 2
-  13 3 1 . 1 1 1 2 2 1 . 1 4 4 3 . . . . . . 1 1 1 2 1 1 2 1 1 1 1
-  12 4 1 1 . 1 2 . 3 . . 1 3 3 1 1 . . . . . . 2 1 1 2 2 3 1 . 1 3
-  11 1 . 1 . . . . 2 . . . 3 1 3 . . . . 1 . . 1 2 1 1 3 . 1 2 1 1
-  10 4 2 . . . 2 1 1 . . . 2 3 2 . . . . 1 1 . 3 1 . . 2 2 1 1 . .
-   9 4 . . . . 2 . 1 . . . 2 3 2 1 . 3 1 2 2 3 2 2 3 2 2 2 3 4 3 2
-   8 1 . . . . 3 1 2 . . 1 3 1 1 . 1 2 . . . . 1 1 2 2 1 2 2 3 1 2
-   7 . . . . 1 . 2 . . . 1 3 1 . . . . . . . 3 1 1 1 4 . 2 2 2 . .
-   6 . . . . . . 1 1 . . . 1 . . . . 2 . . . 1 2 2 . 3 3 1 1 1 1 .
-   5 . . . . 1 . 1 . . . . 2 2 1 . . . . . . . 1 2 . 2 3 1 2 2 1 .
-   4 1 . . . . 1 1 1 1 . . . 1 . . . 2 . . . . . 1 2 1 . . 2 2 2 2
-   3 . . . . . 3 2 . . . . 1 . . . . 3 . . . . 1 1 2 4 2 2 1 2 1 2
-   2 . 1 . . . 2 4 2 1 . . 1 . . . . 1 1 . . . . 1 2 . 1 1 2 3 . .
-   1 2 2 . 2 2 1 2 2 3 1 . . . . . 1 . . . . 1 . 1 2 5 3 3 2 1 1 .
-   0 . . 3 3 2 3 1 3 1 2 . . . . . . . . . . 1 . 1 1 1 2 1 . . . .
+  20 . . . 1 1 3 3 6 2 1 4 4 4 1 3 2 . 1 1 2 2 1 5 2 3 5 4 . . . .
+  19 2 . . 1 1 4 3 2 2 2 5 1 3 4 3 2 1 2 3 5 4 1 2 3 5 2 1 2 1 1 1
+  18 3 . 1 . . 3 6 1 . . . 1 7 3 3 . 1 4 4 4 2 2 3 7 3 . 7 4 5 . 1
+  17 2 . . . 1 3 4 1 . . . 2 4 1 4 2 . 3 4 1 1 4 4 3 1 6 3 6 1 1 3
+  16 1 . . . . 1 3 2 . . 1 3 1 5 2 2 2 2 . 2 . 6 . 4 2 3 6 1 3 2 2
+  15 2 . . . 1 1 2 3 1 . 2 5 6 4 4 3 3 2 1 2 2 1 2 1 2 3 2 2 3 3 1
+  14 2 . . 1 1 2 1 2 . . . 4 6 4 . 1 2 . 1 . . 2 3 3 2 1 2 1 1 4 2
+  13 5 1 . 2 2 3 3 4 1 . 3 6 7 5 . . . . . 1 1 2 2 3 3 1 6 3 1 1 2
+  12 4 2 1 . 2 5 3 3 . . 1 5 6 3 2 . . . . . . 5 3 4 4 3 3 2 3 1 4
+  11 2 1 1 . . 1 1 2 . . . 5 2 4 . . . . 1 . 1 5 5 2 1 3 1 1 3 3 1
+  10 7 3 . 1 2 4 1 3 . . . 5 5 6 . . . 1 1 2 . 4 1 . . 4 2 2 2 1 2
+   9 5 . . . 1 4 . 3 . . . 2 4 3 2 1 3 1 2 3 3 4 4 4 5 3 4 5 4 4 4
+   8 2 . . . . 5 1 2 1 . 2 5 1 1 . 1 4 . . . 1 3 2 3 5 3 5 2 4 4 3
+   7 . . . . 2 . 2 1 . . 1 4 3 . . 1 1 . . . 3 2 3 4 7 1 5 5 3 . 1
+   6 1 . . . . 2 1 1 . . 1 1 1 . . 1 4 . . . 2 3 3 1 6 6 4 2 1 1 .
+   5 1 1 . . 2 2 2 . . . . 3 2 1 . 1 1 . . . . 1 3 3 3 6 2 4 3 3 .
+   4 2 1 . . . 1 2 1 1 . . 1 1 . . . 2 . . . . . 1 5 3 3 1 5 2 3 2
+   3 1 . . . . 3 2 . . . . 3 1 . . . 5 . . . . 1 1 3 5 4 3 1 4 2 2
+   2 1 2 . . . 3 7 4 1 . 1 2 1 . . . 1 2 . . . 1 1 4 3 2 3 3 4 1 .
+   1 2 4 1 4 2 1 5 2 3 1 . . . . . 1 . 2 . . 1 . 3 2 9 4 6 3 3 3 .
+   0 . . 4 6 2 6 1 3 1 2 . . . . . . 1 . . . 2 . 1 2 2 3 3 . . . .
      0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6 7 8 9 0
 
 Why the rest was not drawn
@@ -72,7 +77,9 @@ single windows near the centre were drawn up to 18 times, and the union was
 507 of 651 windows. The 144 windows that no seed drew lie mostly over the node
 cache's macros (columns 1 to 4, rows 2 to 17) and along the die's edges. A
 greedy choice of seeds needed 20 full runs to reach those 507, at about 40
-minutes a run on two cores, so every window was out of reach in this session.
+minutes a run on two cores. After the first five runs its order is 3, 29, 9,
+4, 6, 32, 16, 24, 28, 21, 5, 12, 2, 17 and 20, and seeds 11, 8 and 7 add the
+last few. Even all of them leave 144 windows undrawn.
 
 The windows that no run has drawn are unchecked by the deck. The database
 checks of every run (``gds/wires`` and ``gds/cells``: the GDS holds every wire,

@@ -119,6 +119,26 @@ among them (17 of 17 items), and 5 not applicable. Every own step of ``make
 signoff`` passed but the bench at 9 slices, whose workload miss is listed in
 ``signoff/pending``, so the run ends OPEN (``signoff_7_excerpt.txt``).
 
+Sign-off 8 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit b46f69d, the first with the RTL of commit 75af56d. Its flow rebuilt the
+layout of run 17 byte for byte, and the 23 checks that had finished passed,
+mutants, coverage, bench, equiv, rtl, gatesim, slack, drc and ir among them.
+It was stopped after 50 minutes, before clocks, constrained, exceptions and
+sdc had finished, once run 23 had changed the hand-off SDC, and sign-off 9
+took its place.
+
+Sign-off 9 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit a51dac4, the release run of 1.0.1. The layout is again run 17's, byte
+for byte. The sign-off command ended in SIGNOFF PASS with the release bars: 29
+checks passed, record among them (17 of 17 items), and 5 not applicable, with
+the figures of sign-off 7. Every own step passed, ``make sdc-readback`` among
+them, except the bench at 9 slices (18.264), which ``signoff/pending`` lists,
+so the run ends OPEN (``signoff_9_excerpt.txt``).
+
+CI (``.ci/run`` on clean clones with an empty HOME) passed on commit 48a6f48
+(release 1.0) in 1,593 s, on commit b46f69d in 1,589 s and on commit a51dac4
+in 1,653 s.
+
 Run 18 is ``make bench-slices`` at commit c831bea, which builds the bench on
 copies of the top with ``SLICES`` = 6 and 9. Every run passes at 6 slices with
 18.000 slice cycles per ray. At 9 slices eight runs pass and the workload fails
