@@ -1176,14 +1176,14 @@ request's read share a cycle when their rays' parities differ.
 The command channel and the command response channel each carry (1 + 1/k)
 transfers per transform: an INSTANCE and 1/k of the ray's RETIRE, and their
 SENT or CULLED and RETIRED responses. With one instance hit per ray that is two
-transfers per 18/N cycles on each, and each takes one per cycle at most: 67%
-of the cycles at N = 6, 89% at N = 8 and every cycle at N = 9. A ray holds its ID from its record to its
-RETIRED, so by Little's law the 64 IDs carry at most 64 rays per mean round
-trip, and 18/N cycles per ray needs a round trip of at most 64 x 18/N cycles
-(192 at N = 6, 144 at N = 8, 128 at N = 9). The waits at channels this full
-lengthen the round trip, so with one instance hit per ray the rate falls short
-of 18/N at N = 8 and 9 by the round trip's excess over that bound; run 22
-gives the figures.
+transfers per 18/N cycles on each, and each takes one per cycle at most: 67% of
+the cycles at N = 6, 89% at N = 8 and every cycle at N = 9. A ray holds its ID
+from its record to its RETIRED, so by Little's law the 64 IDs carry at most 64
+rays per mean round trip, and 18/N cycles per ray needs a round trip of at most
+64 x 18/N cycles (192 at N = 6, 144 at N = 8, 128 at N = 9). The waits at
+channels this full lengthen the round trip, so with one instance hit per ray
+the rate falls short of 18/N at N = 8 and 9 by the round trip's excess over
+that bound; run 22 gives the figures.
 
 
 Timing budget per stage
@@ -1306,15 +1306,15 @@ short stacks       ``fakeram7_64x256``    1      by ray ID           5 mW
 =================  =====================  =====  ==================  ===========
 
 The 17 macros draw about 88 mW at full rate (12 x 6 + 3 x 2 + 2 x 5), an
-estimate for the IR analysis. Above 7 slices the save and the short stacks
-take a second macro each (19 macros, see Ray stack); the block is built at 3
-slices. The kit's models OR each write into the old word,
-and ``fakeram7_64x256`` ships no model, so the project keeps its own overwrite
-models in ``tb/macros/`` with the kit's module names. They are used in every
-RTL and netlist simulation. A write overwrites the word, an edge with ``ce_in``
-low makes ``rd_out`` unknown as the kit's model does, and a read of a word never
-written gives unknown. The testbench refills ways that are already occupied so
-that an OR of two words would show.
+estimate for the IR analysis. Above 7 slices the save and the short stacks take
+a second macro each (19 macros, see Ray stack); the block is built at 3 slices.
+The kit's models OR each write into the old word, and ``fakeram7_64x256`` ships
+no model, so the project keeps its own overwrite models in ``tb/macros/`` with
+the kit's module names. They are used in every RTL and netlist simulation. A
+write overwrites the word, an edge with ``ce_in`` low makes ``rd_out`` unknown
+as the kit's model does, and a read of a word never written gives unknown. The
+testbench refills ways that are already occupied so that an OR of two words
+would show.
 
 
 Floorplan

@@ -45,6 +45,28 @@ and the head request was lost. At 9 slices the bench failed five runs:
 status 0 pointer a791039c``), and ``reset_core`` and ``reset_both`` on traffic
 that did not finish. The refill now holds both banks.
 
+The sign-off's mutant check draws from the RTL at 3 slices, where this code is
+switched off, so six faults were put into scratch copies of commit 75af56d and
+run with ``make bench-slices BENCH_SLICES=9 BENCH_RTL=<copy>``:
+
+==============================================================  ===============================
+fault                                                           result at 9 slices
+==============================================================  ===============================
+short-stack read data selected by the head's ray, not the       caught: 7 runs fail, on stack
+second stage's                                                  responses and spill data
+second stage's write blocks the other bank instead of its own   caught: 7 runs fail
+ray table offers the save read whenever no write goes           caught: 5 runs fail, on traffic
+                                                                that does not finish
+instance cache ready while 4 entries are reserved (``<=``)      caught: 3 runs fail on a record
+                                                                that no INSTANCE asked for
+save grant without the bank check                               not caught, and no run can
+                                                                catch it: the table never offers
+                                                                a read and a write in one bank
+ring wrap at ``>`` instead of ``>=``                            not caught, and no run can
+                                                                catch it: with 4 entries the
+                                                                2-bit tail wraps alike
+==============================================================  ===============================
+
 Results
 -------
 
