@@ -224,6 +224,6 @@ Known limits
   into one clock gate of the transform's side queue, which no simulation
   without delays can see.
 * The static drop of the block alone takes 2.74% of the 3% budget (see Power).
-* The sign-off's DRC draws 131 of the die's 651 windows a run. Nine runs on the
-  signed-off GDS drew 449 windows, all clean, and the other 202 are unchecked
+* The sign-off's DRC draws 131 of the die's 651 windows a run. Eleven runs on the
+  signed-off GDS drew 467 windows, all clean, and the other 184 are unchecked
   by the deck (``runs/21_drc_windows.rst``).

@@ -30,39 +30,41 @@ default  ``--only lvs,drc``             131     131        131           1,326 s
 29       ``--only drc --seed 29 -j 2``  131     19         422           2,497 s
 9        ``--only drc --seed 9 -j 2``   131     14         436           2,284 s
 4        ``--only drc --seed 4 -j 2``   131     13         449           2,071 s
+6        ``--only drc --seed 6 -j 2``   131     9          458           2,161 s
+32       ``--only drc --seed 32 -j 2``  131     9          467           2,184 s
 ======== ============================== ======= ========== ============= ===========
 
 The default draw is the one that every whole sign-off run makes, sign-off 7
-among them. ``make drc-windows`` over the nine runs ends in ``drc-windows FAIL:
-202 windows were never drawn``: 449 of the 651 windows have been checked. The
-last four seeds follow the greedy order given below.
+among them. ``make drc-windows`` over the eleven runs ends in ``drc-windows
+FAIL: 184 windows were never drawn``: 467 of the 651 windows have been
+checked. The last six seeds follow the greedy order given below.
 
 Every run passed: no marker in a rule that stock blocks do not break.
 
 The map below gives, north up, how often each window was drawn (``.`` for
 never), with the column index along the bottom::
 
-  20 . . . 1 1 3 3 6 2 1 4 4 4 1 3 2 . 1 1 2 2 1 5 2 3 5 4 . . . .
-  19 2 . . 1 1 4 3 2 2 2 5 1 3 4 3 2 1 2 3 5 4 1 2 3 5 2 1 2 1 1 1
-  18 3 . 1 . . 3 6 1 . . . 1 7 3 3 . 1 4 4 4 2 2 3 7 3 . 7 4 5 . 1
-  17 2 . . . 1 3 4 1 . . . 2 4 1 4 2 . 3 4 1 1 4 4 3 1 6 3 6 1 1 3
-  16 1 . . . . 1 3 2 . . 1 3 1 5 2 2 2 2 . 2 . 6 . 4 2 3 6 1 3 2 2
-  15 2 . . . 1 1 2 3 1 . 2 5 6 4 4 3 3 2 1 2 2 1 2 1 2 3 2 2 3 3 1
-  14 2 . . 1 1 2 1 2 . . . 4 6 4 . 1 2 . 1 . . 2 3 3 2 1 2 1 1 4 2
-  13 5 1 . 2 2 3 3 4 1 . 3 6 7 5 . . . . . 1 1 2 2 3 3 1 6 3 1 1 2
-  12 4 2 1 . 2 5 3 3 . . 1 5 6 3 2 . . . . . . 5 3 4 4 3 3 2 3 1 4
-  11 2 1 1 . . 1 1 2 . . . 5 2 4 . . . . 1 . 1 5 5 2 1 3 1 1 3 3 1
-  10 7 3 . 1 2 4 1 3 . . . 5 5 6 . . . 1 1 2 . 4 1 . . 4 2 2 2 1 2
-   9 5 . . . 1 4 . 3 . . . 2 4 3 2 1 3 1 2 3 3 4 4 4 5 3 4 5 4 4 4
-   8 2 . . . . 5 1 2 1 . 2 5 1 1 . 1 4 . . . 1 3 2 3 5 3 5 2 4 4 3
-   7 . . . . 2 . 2 1 . . 1 4 3 . . 1 1 . . . 3 2 3 4 7 1 5 5 3 . 1
-   6 1 . . . . 2 1 1 . . 1 1 1 . . 1 4 . . . 2 3 3 1 6 6 4 2 1 1 .
-   5 1 1 . . 2 2 2 . . . . 3 2 1 . 1 1 . . . . 1 3 3 3 6 2 4 3 3 .
-   4 2 1 . . . 1 2 1 1 . . 1 1 . . . 2 . . . . . 1 5 3 3 1 5 2 3 2
-   3 1 . . . . 3 2 . . . . 3 1 . . . 5 . . . . 1 1 3 5 4 3 1 4 2 2
-   2 1 2 . . . 3 7 4 1 . 1 2 1 . . . 1 2 . . . 1 1 4 3 2 3 3 4 1 .
-   1 2 4 1 4 2 1 5 2 3 1 . . . . . 1 . 2 . . 1 . 3 2 9 4 6 3 3 3 .
-   0 . . 4 6 2 6 1 3 1 2 . . . . . . 1 . . . 2 . 1 2 2 3 3 . . . .
+  20 . . . 1 2 3 5 6 2 1 4 4 5 1 4 2 . 1 1 2 2 1 6 4 3 6 4 . . . .
+  19 3 . 1 1 2 5 4 2 2 2 5 1 3 4 4 2 1 3 3 5 6 1 2 4 7 3 2 2 1 1 1
+  18 3 . 2 . . 4 7 2 . . . 2 9 3 4 . 3 6 4 5 2 3 5 7 4 1 8 4 5 . 1
+  17 3 . . . 2 3 5 2 . . . 3 4 1 4 2 . 3 4 1 1 5 4 3 1 7 5 7 1 2 3
+  16 1 . . . . 1 5 3 . . 1 4 3 6 2 3 3 2 1 3 . 6 1 5 2 4 6 1 4 2 3
+  15 2 1 . . 2 1 2 3 1 . 2 5 7 6 5 3 4 2 2 2 2 3 2 1 3 3 2 3 4 5 2
+  14 3 . . 1 1 2 1 4 1 . . 5 6 4 . 1 2 . 1 . . 3 5 4 2 1 2 1 1 5 2
+  13 6 1 . 2 2 3 3 6 1 . 4 7 8 7 . . . . . 1 1 4 3 3 5 3 7 4 1 1 2
+  12 5 2 1 . 3 5 3 4 . . 1 6 8 4 2 . . . . . . 5 4 6 4 4 3 2 3 3 5
+  11 2 2 1 . 1 2 1 2 . . . 5 3 6 . . . . 1 . 1 6 5 2 3 3 1 1 4 3 1
+  10 9 3 . 1 4 5 1 3 . . . 6 6 7 . . 1 1 1 2 . 6 3 . 1 5 3 3 2 2 2
+   9 6 . . . 1 6 . 3 . . . 2 5 3 2 1 3 1 2 3 3 4 5 5 5 4 6 5 6 4 5
+   8 2 . . . . 6 1 3 1 . 2 6 1 1 . 1 5 . . . 1 4 3 3 6 4 6 2 6 6 3
+   7 . . . . 2 1 2 1 . . 1 5 3 . . 1 3 . . . 4 3 4 5 8 2 6 6 3 . 1
+   6 1 . . . . 4 1 1 . . 1 1 1 . . 1 4 . . . 3 3 3 1 7 6 6 3 2 1 .
+   5 1 1 . . 2 3 2 . . . . 3 2 1 . 1 1 . . . . 1 3 3 4 8 4 5 4 3 .
+   4 3 1 . . . 2 2 1 2 . . 1 1 . . 1 2 . . . . . 2 6 4 4 2 5 2 4 3
+   3 2 . . . 1 4 4 1 . . . 3 1 . . . 6 . . . . 1 1 4 5 5 4 2 4 2 2
+   2 1 2 . . . 5 9 4 1 . 1 2 1 . . . 1 2 . 1 . 1 2 4 4 3 3 5 4 1 .
+   1 4 4 1 6 3 1 5 2 3 2 . . . . . 2 . 2 . 1 1 1 3 2 + 5 8 4 4 3 .
+   0 . . 4 7 2 7 2 3 2 2 . . . . . . 1 1 . . 2 . 1 2 2 3 4 . . 1 .
      0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6 7 8 9 0 1 2 3 4 5 6 7 8 9 0
 
 Why the rest was not drawn
