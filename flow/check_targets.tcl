@@ -60,18 +60,23 @@ set size_target 80000
 set placed_per_slice 6890
 set counts_file [expr {[info exists ::env(SYNTH_COUNTS)] ? $::env(SYNTH_COUNTS) : "$build_dir/synth_counts.txt"}]
 set synth_cells ""
+set synth_macros ""
 set slices ""
 if {[file readable $counts_file]} {
   set file [open $counts_file]
   foreach line [split [read $file] \n] {
     regexp {^cells\s+([0-9]+)$} $line -> synth_cells
+    regexp {^macros\s+([0-9]+)$} $line -> synth_macros
     regexp {^slices\s+([0-9]+)$} $line -> slices
   }
   close $file
 }
-if {$synth_cells eq "" || $slices eq ""} {
-  verdict slice_rule 0 "no cell or slice count in $counts_file"
+# Count standard cells alone, as the sign-off does
+# The synthesis counts' cell total includes the macros.
+if {$synth_cells eq "" || $synth_macros eq "" || $slices eq ""} {
+  verdict slice_rule 0 "no cell, macro or slice count in $counts_file"
 } else {
+  set synth_cells [expr {$synth_cells - $synth_macros}]
   figure synthesized_cells $synth_cells
   figure slices $slices
   figure size_target_cells $size_target
