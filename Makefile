@@ -194,6 +194,24 @@ unit-sizes:
 	python3 flow/unit_sizes.py --netlist $(BUILD)/synth.v --registers $(BUILD)/synth_registers.tsv \
 	  --libs $(BUILD)/synth_libs.txt --out doc/unit_sizes.rst
 
+# Cells that the layout added to the synthesized netlist, by class and stage
+# The skew table reads the clock arrivals of a sign-off run on the same final
+# DEF; set ADDED_CELLS_SIGNOFF empty to leave it out.
+ADDED_CELLS_BUILD ?= $(BUILD)
+ADDED_CELLS_SIGNOFF ?= $(SIGNOFF_OUT)
+ADDED_CELLS_OUT ?= $(BUILD)/added_cells.rst
+ADDED_CELLS_STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco
+ADDED_CELLS_LEFS = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+.PHONY: added-cells
+added-cells:
+	@mkdir -p $(dir $(ADDED_CELLS_OUT))
+	python3 flow/added_cells.py --netlist $(ADDED_CELLS_BUILD)/synth.v --counts $(ADDED_CELLS_BUILD)/synth_counts.txt \
+	  --defs $(foreach stage,$(ADDED_CELLS_STAGES),$(ADDED_CELLS_BUILD)/$(stage).def) \
+	  --summary $(ADDED_CELLS_BUILD)/reports/$(lastword $(ADDED_CELLS_STAGES))_summary.txt \
+	  --lef $(ADDED_CELLS_LEFS) $(if $(ADDED_CELLS_SIGNOFF),--signoff $(ADDED_CELLS_SIGNOFF)) --out $(ADDED_CELLS_OUT)
+
 # Scan shift simulation through every chain of the layout's netlist
 SCAN_STAGE ?= 5_eco
 SCAN_DIR := $(BUILD)/scan

@@ -73,6 +73,31 @@ PY
 expect_fail pin_edge "pins trv_ on the W edge" python3 flow/check_floorplan.py --def "$work/pin_moved.def" \
   --settings flow/floorplan.tcl flow/settings.tcl
 
+echo "bad inputs: added cells"
+stages=""
+for name in 1_floorplan 2_place 3_cts 4_route 5_eco; do
+  stages="$stages $name"
+  [ "$name" = "$stage" ] && break
+done
+for case in removed renamed; do
+  mkdir -p "$work/$case/reports"
+  for name in synth.v synth_counts.txt $(for earlier in $stages; do [ "$earlier" = "$stage" ] || echo "$earlier.def"; done); do
+    ln -s "$(readlink -f "$build/$name")" "$work/$case/$name"
+  done
+  ln -s "$(readlink -f "$build/reports/${stage}_summary.txt")" "$work/$case/reports/"
+done
+
+# Drop the first hold buffer, with the count, and rename the next one
+awk '/^COMPONENTS/ { $2 -= 1 } !done && /^ *- hold[0-9]+ / { done = 1; next } { print }' \
+  "$build/$stage.def" > "$work/removed/$stage.def"
+awk '!done && /^ *- hold[0-9]+ / { sub(/- hold[0-9]+ /, "- spare_buffer_1 "); done = 1 } { print }' \
+  "$build/$stage.def" > "$work/renamed/$stage.def"
+expect_fail added_removed "stage summary" make -s added-cells ADDED_CELLS_BUILD="$work/removed" \
+  ADDED_CELLS_STAGES="$stages" ADDED_CELLS_SIGNOFF= ADDED_CELLS_OUT="$work/removed.rst"
+expect_fail added_unclassified "unclassified, such as spare_buffer_1" make -s added-cells ADDED_CELLS_BUILD="$work/renamed" \
+  ADDED_CELLS_STAGES="$stages" ADDED_CELLS_SIGNOFF= ADDED_CELLS_OUT="$work/renamed.rst"
+rm -f "$work/removed/$stage.def" "$work/renamed/$stage.def"
+
 # Hand-off views, once they are built
 tech_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef
 abstract=$build/views/tlas.lef
