@@ -1524,15 +1524,17 @@ A cell is classified by the name that the layout tool gives it (``clkbuf_``,
 ``hold``, ``load_slew``, ``rebuffer``, ``remap``, ``input``, ``output``,
 ``scan_lockup_`` and ``scan_out_buffer_``), and a clock gate or tie cell that
 synthesis did not write by its master, because a new tie cell is named after
-its load. Its stage is the first stage DEF that holds it, and only cells still
-present in the final DEF are counted, so the logs' insertion counts are higher
-(the clock tree stage inserted 10,511 hold buffers, of which 10,431 remain).
-The ECO cells are the column eco. Synthesized cells that timing repair removed
-count against the total, and the rows for scan flops and resizing give the
-area change of cells that kept their names. Areas are the LEF sizes, which
-sum to the synthesis report's Liberty figure over the netlist. The script fails if an added cell matches no class,
-or if the classes do not add up to the final stage summary's cell count and
-area.
+its load. Timing-driven global placement names its buffers and inverters as
+timing repair does, so they share a class. A cell's stage is the first stage
+DEF that holds it, and only cells still present in the final DEF are counted,
+so the logs' insertion counts are higher (the clock tree stage inserted 10,511
+hold buffers, of which 10,431 remain). The ECO cells are the column eco.
+Synthesized cells that placement and repair removed count against the total,
+and the rows for scan flops and resizing give the area change of cells that
+kept their names. Areas are the LEF sizes, which sum to the synthesis report's
+Liberty figure over the netlist. The script fails if an added cell matches no
+class, or if the classes do not add up to the final stage summary's cell count
+and area.
 
 In the resizing table, a cell counts once if its master differs from its
 synthesized master, taken after the one-for-one swap to a scan flop. The hold

@@ -21,13 +21,14 @@ SIZE = re.compile(r"x(\d+(?:p\d+)?)(f?)_ASAP7_75t_(SL|L|R)$")
 
 # Added cells by name and master; each entry is (key, label, name pattern, master pattern)
 # Clock gates and tie cells are known by their master alone, because the layout names a
-# new tie cell after its load.
+# new tie cell after its load. Timing-driven global placement names its buffers as timing
+# repair does, so the two share a class.
 CLASSES = [
     ("clock_tree", "clock tree buffers and inverters", r"^clk(buf|inv)_", BUFFER),
     ("clock_gates", "clock gates added by the layout", None, GATE),
     ("hold", "hold buffers", r"^hold\d+$", BUFFER),
     ("design_repair", "design repair buffers (slew, load, fanout, wire)", r"^load_slew\d+$", BUFFER),
-    ("timing_buffers", "timing repair buffers and inverters", r"^rebuffer\d+$", BUFFER),
+    ("timing_buffers", "timing buffers and inverters (placement, repair)", r"^rebuffer\d+$", BUFFER),
     ("timing_logic", "logic rebuilt or split by timing repair", r"^remap\d+$", None),
     ("lockup", "scan lockup latches", r"^scan_lockup_\d+$", LATCH),
     ("scan_out", "scan output buffers", r"^scan_out_buffer_\d+$", BUFFER),
