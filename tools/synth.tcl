@@ -145,6 +145,9 @@ report_estimate -path_count 4 > $out/synth_estimate.txt
 report_checks -path_count 20 > $out/synth_paths.txt
 report_self_check > $out/synth_check.txt
 
+# Report the enable slack of every instantiated clock gate
+report_checks -format end -path_count 1000 -to [get_pins -hierarchical *u_icg/ENA] > $out/synth_gates.txt
+
 # Count cells by kind and threshold
 set counts [dict create]
 foreach kind {cells flops clock_gates macros logic RVT LVT SLVT} {
