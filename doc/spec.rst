@@ -603,8 +603,9 @@ stack       the stack's L1 operations in flight will be at the limit of 2
 
 The stall holds every pipeline register of the block in the cycle it is high,
 through the clock-gate enable of each stage or the enable of a register without
-a gate. Each macro wrapper gates the macro's clock with ``!stall | reset``, so a
-stalled cycle gives the macro no edge and its read data stays on its outputs.
+a gate. Each macro wrapper clocks its macro only in an unstalled cycle with an
+access (see Wrappers), so a stalled cycle gives the macro no edge and its read
+data stays on its outputs.
 There are no skid buffers. A transfer at any port happens only in a cycle with
 the stall low, so every outgoing valid and every ready is gated with it.
 
@@ -738,10 +739,40 @@ Wrappers
 ``tlas_sram_256x128``, ``tlas_sram_256x32`` and ``tlas_sram_64x256`` have the
 ports ``clk``, ``reset``, ``stall``, ``enable``, ``write``, ``address``,
 ``write_data`` and ``read_data``. Each contains a ``tlas_clock_gate`` with
-enable ``!stall | reset`` and the macro (``fakeram_256x128``,
+enable ``(enable & !stall) | reset`` and the macro (``fakeram_256x128``,
 ``fakeram7_256x32``, ``fakeram7_64x256``) with ``ce_in`` = ``enable`` and
 ``we_in`` = ``write``. Read data appears one cycle after the access at the
 macro output and is not registered again.
+
+The macro sees a clock edge only in a cycle with a read or a write, and in
+reset. Its Liberty clock-pin power does not depend on ``ce_in``, so an edge
+without an access would cost as much as a read (3.809 mW per macro at a
+full-rate clock). Because idle and stalled cycles give no edge, ``read_data``
+keeps the last read until the next access. The locked macro models make it
+unknown after an edge with ``ce_in`` low, and no user of ``read_data`` reads it
+after such a cycle, so holding it changes no result. The node cache registers
+the data macros' enable per way in stage 1, to keep the stage-2 decode off the
+gate's enable pin.
+
+In the testbench's workload run (9,891 cycles at 3 slices), the gated macro
+clocks gave these edges, and the estimated Liberty power of each macro is
+(edges / cycles) x 3.809 mW + 0.129 mW of leakage:
+
+======================================  ============  ===========  ============  ===========
+macro                                   edges before  mW before    edges after   mW after
+======================================  ============  ===========  ============  ===========
+node data, way 0 (4 macros, each)       9,515         3.793        1,940         0.876
+node data, way 1 (4 macros, each)       9,515         3.793        1,876         0.851
+node tag, way 0                         9,515         3.793        1,940         0.876
+node tag, way 1                         9,515         3.793        1,876         0.851
+instance data (4 macros, each)          9,515         3.793        978           0.506
+instance tag                            9,515         3.793        978           0.506
+world-ray save                          9,515         3.793        1,880         0.853
+short stacks                            9,515         3.793        2,332         1.027
+all 17 macros                                         64.48                      13.05
+======================================  ============  ===========  ============  ===========
+
+Before the change every unstalled cycle gave an edge (9,515 of the 9,891).
 
 ``tlas_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``)
 instantiates the kit's ``ICGx1_ASAP7_75t_R`` (pins ``GCLK``, ``ENA``, ``SE``,
