@@ -1675,37 +1675,68 @@ Enables without clock gates
 A register bit whose enable has no clock gate keeps a hold multiplexer in
 front of a plain flop. It is clocked in every cycle and takes its own value
 back while the enable is low, so it spends clock and internal power in every
-cycle and costs a multiplexer of area, where a gated bit would see no clock
-edge at all. The synthesis notes of run 17 count 2,080 bits behind 350
-inferred clock gates and 7,623 bits left ungated because their enable was late
-or untimed. The notes do not name those bits.
+cycle and costs about 0.12 um2 of multiplexer. A bit behind a clock gate sees
+no edge while its enable is low and takes D on every edge, with no feedback.
 
-They were derived from the netlist instead. A bit counts if its flop is mapped
-with an enable (its own output fed back through the hold multiplexer) and its
-clock does not come from a clock gate. That gives the 12,517 bits of the
-enable column, 9,564 with a plain enable and 2,953 with an enable and a
-synchronous reset. The count does not match 7,623. It is 4,894 bits higher,
-and the difference is partly explained. In the gate-level stage that
-synthesis writes for the equivalence check, the 2,953 bits with a synchronous
-reset are already plain flops with the enable folded into their data logic,
-so they were never candidates for a gate. The remaining 9,564 bits are 1,941
-more than the notes count, and neither the notes nor the register record
-show which of them synthesis left out or why. Read the enable column as an
-upper bound on the notes' bits in each unit.
+A bit counts in the enable column of the unit table if its flop is mapped with
+an enable (its own output fed back through the hold multiplexer) and its clock
+does not come from a clock gate. In the netlist of run 17 that gave 12,517
+bits, 11,381 of them in the ray table, the two caches, the ray stack and the
+register block. Their queue and table entries load in every cycle in which
+they are free, so that no port valid gates a register, because a port valid
+taken as the enable of some 530 flops reached their clock gates too late.
 
-Most of these bits lie in the ray table, the two caches, the ray stack and
-the register block (11,381 of 12,517). Their queue and table entries load
-in every cycle in which they are free, so that no port valid gates a
-register, because a port valid taken as the enable of some 530 flops reached
-their clock gates too late. In the gate-level stage of run 17 the largest
-groups of bits that share one enable are the node response register with the
-instance cache's stage indices (945 bits), the two fill data registers (544
-bits each), the L1 request data (512), the two instance result entries (494
-each), the instance fields of the two issue slots (489 each), the BLAS output
-record (360), the spill register (272), the two save queue entries (262 each)
-and the ray parts of the two issue slots (256 each). These 14 enables drive
-6,179 bits. Gating them from an enable registered a cycle earlier would remove
-about 6,179 hold multiplexers (about 740 um2) and stop their clock in idle
-cycles. With gates instantiated in the RTL at about 100 bits a gate, as the
-transform has them, that takes some 60 gates (about 16 um2). The power saved
-has not been measured.
+The RTL now gates these groups with ``tlas_clock_gate`` instances, as the
+transform does. Every enable comes from flops: a registered valid or
+operation, a queue pointer and count, a registered ray ID, or the stall alone
+for the registers that load in every unstalled cycle. Each enable is ORed
+with ``reset``, so that a register with a synchronous reset takes it although
+the stall or the enable is low, and ``test_enable`` is tied to 0 (the layout
+connects ``scan_en``). The enable column in the table is the share of cycles
+with the enable high in the testbench's workload run at 3 slices (9,891
+cycles).
+
+=============================================  =====  =====  ==========================================  =======
+register group                                 gates  bits   enable source                               enabled
+=============================================  =====  =====  ==========================================  =======
+ray mask and flags (``u_ray_table.g_ray``)     64     640    ray record written for this ray ID          0.3%
+save queue entries (``g_save``)                4      524    entry at the write pointer, queue not full  25.8 to
+                                                                                                         68.9%
+slot ray part, operand and tmin (``g_slot``)   4      512    slot filled from the save read              4.8%
+command queue entries (``g_entry``)            2      78     entry at the write pointer, queue not full  12.5 to
+                                                                                                         47.7%
+per-ray vectors and intake registers           5      689    not stalled                                 96.2%
+node response (``u_node_cache.g_response``)    4      518    hit or fill answer in stage 3               19.0%
+node cache stage registers                     2      198    not stalled                                 96.2%
+instance cache stage registers                 1      132    not stalled                                 96.2%
+spill word and address (``u_ray_stack``)       3      308    spill read in the second stage              0.3%
+BLAS output record (``u_blas_port``)           4      360    transform output valid                      9.6%
+event counters (``u_csr.g_counter``)           9      288    registered event flag                       0.1 to
+                                                                                                         18.3%
+error counter and read data (``u_csr``)        2      64     error flags, register access                0.1, 0.5%
+all new gates                                  104    4,311
+=============================================  =====  =====  ==========================================  =======
+
+Synthesis at 3 slices then gives 521 clock gates (171 instantiated, 350
+inferred) with 13,093 of the 22,926 flops behind them (57%, against 8,782 and
+38% in run 17), 78,125 cells and 12,306.7 um2 of standard cells before scan
+(84,186 cells and 12,877.7 um2 before this change, with the macro access gates
+already in). The new gates' enables have at least 119.8 ps of slack in the
+synthesis estimate.
+
+The following registers still have an enable without a gate, for the reasons
+given:
+
+* The L1 request data, the miss trackers' fill data and fill tables, the
+  lookup queue, the matrix, root and instance ID fields of the issue slots and
+  the instance result entries (about 4,700 bits) are left to the resizing of
+  the flop arrays, which changes their widths and depths.
+* The valid and LRU bits of the caches and the ray stack's per-ray arrays are
+  written one entry at a time from several sources, so a gate per entry would
+  carry a few bits each.
+* The register block's base registers (126 bits, written by the host alone)
+  are not gated yet. Their enable decodes the held address, which comes from
+  the ``reg_clk`` side through the qualified crossing.
+* The L1 port's request address, tag, client and byte enables load on the
+  arbiter's accept, which is decoded from the four clients' request valids in
+  the same cycle. The decode has not been moved a cycle earlier.
