@@ -349,6 +349,24 @@ CI_DIR := build/ci
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(CI_DIR)/bench
 
+# Clock gate activity in the workload run
+# A probe bound into every clock gate counts the cycles, the cycles with the
+# enable high and the gated clock's rising edges, and prints them at the end.
+ACTIVITY_DIR ?= build/gate_activity
+
+.PHONY: gate-activity
+gate-activity:
+	@mkdir -p $(ACTIVITY_DIR)
+	@echo "gate-activity: building the bench with the probe, log $(ACTIVITY_DIR)/build.log"
+	$(call two_state_build,-Itb $(BENCH_MODELS) $(BENCH_SOURCES) rtl/tlas.sv tb/tlas_tb.sv tests/activity/gate_probe.sv,tlas_tb,$(ACTIVITY_DIR)/obj) \
+	  > $(ACTIVITY_DIR)/build.log 2>&1 || { tail -n 20 $(ACTIVITY_DIR)/build.log; echo "gate-activity FAIL: no build"; exit 1; }
+	@echo "gate-activity: workload run, log $(ACTIVITY_DIR)/workload.log"
+	$(call two_state_run,$(ACTIVITY_DIR)/obj,tlas_tb,1,+test=workload +period_ns=0.68) > $(ACTIVITY_DIR)/workload.log 2>&1 \
+	  && grep -q "^BENCH PASS" $(ACTIVITY_DIR)/workload.log || { echo "gate-activity FAIL: the workload run failed"; exit 1; }
+	@grep "^GATE " $(ACTIVITY_DIR)/workload.log | sed 's/^GATE tlas_tb\.dut\.//; s/\.u_probe / /' > $(ACTIVITY_DIR)/gates.txt
+	@test -s $(ACTIVITY_DIR)/gates.txt || { echo "gate-activity FAIL: no counts"; exit 1; }
+	@echo "gate-activity: $$(wc -l < $(ACTIVITY_DIR)/gates.txt) gates in $(ACTIVITY_DIR)/gates.txt"
+
 # Testbench at other slice counts
 # The sign-off command builds the bench at the RTL's default of 3 slices and
 # refuses a bench that overrides a parameter, so each build here takes a copy

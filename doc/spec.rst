@@ -754,9 +754,11 @@ after such a cycle, so holding it changes no result. The node cache registers
 the data macros' enable per way in stage 1, to keep the stage-2 decode off the
 gate's enable pin.
 
-In the testbench's workload run (9,891 cycles at 3 slices), the gated macro
-clocks gave these edges, and the estimated Liberty power of each macro is
-(edges / cycles) x 3.809 mW + 0.129 mW of leakage:
+``make gate-activity`` counts the rising edges of every gated clock in the
+testbench's workload run (9,891 cycles at 3 slices). The table gives its
+counts for the macros on the RTL of release 1.0.1 (before) and on this RTL
+(after), and the estimated Liberty power of each macro as (edges / cycles) x
+3.809 mW + 0.129 mW of leakage:
 
 ======================================  ============  ===========  ============  ===========
 macro                                   edges before  mW before    edges after   mW after
@@ -1692,9 +1694,9 @@ operation, a queue pointer and count, a registered ray ID, or the stall alone
 for the registers that load in every unstalled cycle. Each enable is ORed
 with ``reset``, so that a register with a synchronous reset takes it although
 the stall or the enable is low, and ``test_enable`` is tied to 0 (the layout
-connects ``scan_en``). The enable column in the table is the share of cycles
-with the enable high in the testbench's workload run at 3 slices (9,891
-cycles).
+connects ``scan_en``). The last column gives the share of cycles with the
+enable high in the testbench's workload run at 3 slices (9,891 cycles), from
+``make gate-activity``.
 
 =============================================  =====  =====  ==========================================  =======
 register group                                 gates  bits   enable source                               enabled
