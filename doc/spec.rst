@@ -1712,19 +1712,22 @@ node response (``u_node_cache.g_response``)    4      518    hit or fill answer 
 node cache stage registers                     2      198    not stalled                                 96.2%
 instance cache stage registers                 1      132    not stalled                                 96.2%
 spill word and address (``u_ray_stack``)       3      308    spill read in the second stage              0.3%
+ray stack state (``u_ray_stack.g_state``)      64     768    ray record or second-stage write of this    0.4 to
+                                                             ray ID                                      0.6%
 BLAS output record (``u_blas_port``)           4      360    transform output valid                      9.6%
 event counters (``u_csr.g_counter``)           9      288    registered event flag                       0.1 to
                                                                                                          18.3%
 error counter and read data (``u_csr``)        2      64     error flags, register access                0.1, 0.5%
-all new gates                                  104    4,311
+base registers (``u_csr.g_base``)              6      126    register write to this address              0.1%
+all new gates                                  174    5,205
 =============================================  =====  =====  ==========================================  =======
 
-Synthesis at 3 slices then gives 521 clock gates (171 instantiated, 350
-inferred) with 13,093 of the 22,926 flops behind them (57%, against 8,782 and
-38% in run 17), 78,125 cells and 12,306.7 um2 of standard cells before scan
-(84,186 cells and 12,877.7 um2 before this change, with the macro access gates
-already in). The new gates' enables have at least 119.8 ps of slack in the
-synthesis estimate.
+Synthesis at 3 slices then gives 591 clock gates (241 instantiated, 350
+inferred) with 13,987 of the 22,926 flops behind them (61%, against 8,782 and
+38% in run 17), 78,032 cells and 12,255.6 um2 of standard cells before scan
+(84,186 cells and 12,877.7 um2 before these gates, with the macro access gates
+already in). The new gates' enables have at least 80.8 ps of slack in the
+synthesis netlist timing.
 
 The following registers still have an enable without a gate, for the reasons
 given:
@@ -1733,12 +1736,11 @@ given:
   lookup queue, the matrix, root and instance ID fields of the issue slots and
   the instance result entries (about 4,700 bits) are left to the resizing of
   the flop arrays, which changes their widths and depths.
-* The valid and LRU bits of the caches and the ray stack's per-ray arrays are
-  written one entry at a time from several sources, so a gate per entry would
-  carry a few bits each.
-* The register block's base registers (126 bits, written by the host alone)
-  are not gated yet. Their enable decodes the held address, which comes from
-  the ``reg_clk`` side through the qualified crossing.
+* The valid and LRU bits of the caches (1,024 bits) and the response status
+  of the ray table (192 bits) are written one bit or one ray at a time, so a
+  gate per entry would carry one to three bits.
+* The miss trackers' queue and address registers are left with the rest of
+  the miss tracker, whose fill tables are being resized.
 * The L1 port's request address, tag, client and byte enables load on the
   arbiter's accept, which is decoded from the four clients' request valids in
   the same cycle. The decode has not been moved a cycle earlier.
