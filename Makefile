@@ -188,6 +188,21 @@ check-floorplan: $(BUILD)/1_floorplan.def $(BUILD)/2_place.def
 congestion: $(BUILD)/1_floorplan.def $(BUILD)/4_route.def
 	python3 flow/congestion_regions.py --def $(BUILD)/1_floorplan.def --report $(BUILD)/reports/4_congestion.rpt
 
+# Clock tree levels, cells, insertion and power share of a saved layout
+# CLOCK_DB reads another build's database, CLOCK_POWER a sign-off run's
+# per-instance power table of that same layout.
+CLOCK_STAGE ?= 3_cts
+CLOCK_DB ?=
+CLOCK_POWER ?=
+CLOCK_CORNER ?= SS
+
+.PHONY: clock-tree
+clock-tree: $(if $(CLOCK_DB),$(CLOCK_DB),$(BUILD)/$(CLOCK_STAGE).odb)
+	@mkdir -p $(LOGS)
+	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_DB=$(CLOCK_DB) CLOCK_POWER=$(CLOCK_POWER) CLOCK_CORNER=$(CLOCK_CORNER) \
+	  $(call layout,flow/clock_tree.tcl,$(LOGS)/clock_tree_$(CLOCK_STAGE).log) > /dev/null
+	@cat $(BUILD)/reports/clock_tree_$(CLOCK_STAGE).txt
+
 # Cells, flops and area by unit of the synthesized netlist, into the specification
 .PHONY: unit-sizes
 unit-sizes:
