@@ -1046,6 +1046,62 @@ for hold in both modes, with 5% OCV at both corners (SS and FF). The crossing
 paths of the register port are constrained with ``set_max_delay`` 0.680 ns in
 func mode.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge. Its tree starts at a
+``BUFx24_ASAP7_75t_R`` beside the pin, which drives a second one at the die
+centre, and branches from there through ``BUFx12``, ``BUFx8`` and ``BUFx4``
+levels to the leaf buffers. A gated flop or a macro has its clock gate between
+two of those levels, and every branch is balanced to the same insertion.
+``reg_clk`` has a small tree of its own in the south-east corner. You can
+print the figures below for any saved layout with ``make clock-tree``, and
+the power split with ``CLOCK_POWER`` set to the sign-off's per-instance power
+table of that same layout.
+
+The figures are those of run 17's routed layout at SS on extracted wires, the
+latest arrival with the 5% derate. Cells on the way count the clock gate, and
+every gated flop and macro has exactly one.
+
+=========================  ======  ===========  =========================
+sinks                      count   cells on     insertion at SS (ps),
+                                   the way      min / mean / max
+=========================  ======  ===========  =========================
+flops behind clock gates   8,750   8 or 9       448.0 / 467.8 / 482.7
+ungated flops              14,096  8 or 9       452.1 / 469.1 / 483.0
+macros                     17      8 to 10      460.0 / 469.6 / 484.1
+``reg_clk`` flops          80      5 or 6       225.8 / 233.6 / 240.8
+=========================  ======  ===========  =========================
+
+=============  =====  =========  ==========
+cell           clk    reg_clk    area (um2)
+=============  =====  =========  ==========
+``BUFx24``     53     2          24.1
+``BUFx12``     905    7          212.8
+``BUFx8``      568    10         101.1
+``BUFx4``      173               17.7
+clock gates    411    6          124.3
+=============  =====  =========  ==========
+
+The routed clock wire is 46,128 um for ``clk`` and 413 um for ``reg_clk``. In
+sign-off 9, on run 17's layout and the workload, the tree's buffers draw
+19.16 mW and its clock gates 0.56 mW, 8.7% of the block's 227.87 mW. The
+clock pins of the ungated flops draw about 23.7 mW more, which the sign-off
+counts with the flops. That figure is an estimate, taken as the internal power
+of the quietest tenth of those flops, whose data holds, times their count.
+
+The levels set the insertion, and the distance does not. Sinks within 50 um of
+the clock pin average 469.1 ps and those 300 to 350 um away 466.1 ps. On the
+latest path the ten cells take 428.0 ps and the wires 56.2 ps, about 43 ps a
+cell at SS. The tree builder aims the leaves at the libraries' 33 ps slew, the
+tree it builds that way has about 39 ps of skew of its own, and the 30 ps
+bound of the flow adds about two levels to balance it. The macros arrive with
+the flops, so a branch of their own would not shorten the tree. Trees without
+the two extra levels (runs 24 to 26) came 40 to 80 ps earlier and carried 610
+to 800 fewer hold buffers after the tree, but the hold repair at global route
+added 1,000 to 1,680 more than in run 17 and every routed layout missed setup
+on ``l1_req_valid``, so the flow keeps the bound.
+
 
 Ports
 -----

@@ -56,6 +56,12 @@ below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 23  | b46f69d| 3       | 114169| views   |        |        |        |          |       |          |       |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 24  | 1c37794| 3       | 114761| ECO     | -24.6  | -4.9   | 10.3   | 26       | 0     | 17185.1  | 65.9  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 25  | 1c37794| 3       | 114377| ECO     | -29.3  | -20.4  | 11.5   | 36       | 0     | 17198.7  | 65.9  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 26  | 1c37794| 3       | 114358| ECO     | -15.1  | +21.0  | 10.1   | 34       | 0     | 17252.2  | 66.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
@@ -161,6 +167,11 @@ slices eight runs pass and the workload reads 18.086 and 18.264. At 3 slices
 that commit synthesizes to the signed-off netlist byte for byte, so the
 layout of run 17 stands.
 
+Runs 24 to 26 rebuild run 17's netlist and placement byte for byte and change
+only the clock tree's settings, which stayed uncommitted on top of commit
+1c37794 (runs 25 and 26 are on the branches ``cts-leaf-slew-50`` and
+``cts-large-buffers``). None is taken.
+
 Records
 -------
 
@@ -194,3 +205,6 @@ Records
   9 slices, and why the workload still misses at 8 and 9 (run 22).
 * `23_handoff_sdc_read_back.rst`: the hand-off SDC files timed against the
   committed constraints, and why they are now written per corner (run 23).
+* `24_clock_tree_levels.rst`: what sets the clock tree's insertion, and three
+  shallower trees that came earlier but cost hold buffers and setup after
+  routing (runs 24 to 26).

@@ -1,0 +1,115 @@
+Runs 24 to 26: clock tree levels
+================================
+
+The clock tree of run 17 delays ``clk`` by 448 to 484 ps at SS on the routed
+layout, about two thirds of the period. ``make clock-tree`` on that layout
+shows the insertion flat over distance. Sinks within 50 um of the clock pin
+average 469.1 ps and those 300 to 350 um away 466.1 ps, and on the latest path
+the ten cells take 428.0 ps against 56.2 ps of wire. The levels set the
+insertion, and not the distance. The builder aims the leaves at the libraries'
+33 ps slew, and the tree it builds that way has about 39 ps of skew of its own.
+The 30 ps bound then makes it pad the branches with about two more levels:
+
+::
+
+   [INFO CTS-0911] The tree is balanced: 56 ps are kept back for what cells, legalizing and
+   routing may add ... which takes up the limit of 30 ps. A limit of about 68 ps leaves room.
+   [INFO CTS-0017]     Max level of the clock tree: 10.
+   [INFO CTS-0901]  Latency 450.2 - 475.7 ps, skew 25.5 ps, largest slew at a register 36.8 ps
+
+The three runs are on run 17's netlist and placement, which the flow rebuilt byte
+for byte from commit c51c31d. The stage of run 17's tree rebuilt with the same
+figures (10,511 hold buffers, -76.9 ps on clk).
+
+Tree trials
+-----------
+
+Run 24 first built the tree alone, with no repair, on that placement. The
+figures are the builder's own (CTS-0901) and the timer's earliest and latest
+arrival at SS with the 5% derates:
+
+==================================  ======  =======  ===============  ===============
+setting                             levels  buffers  builder (ps)     timer (ps)
+==================================  ======  =======  ===============  ===============
+skew 30 (run 17)                    10      1,699    450.2 to 475.7   408.9 to 499.5
+skew 30, clock wires priced on M7   10      1,699    450.2 to 475.7   408.9 to 499.5
+skew 30, BUFx8 to BUFx24            10      1,676    443.2 to 477.7
+skew 30, BUFx12 and BUFx24          8       1,355    390.8 to 422.3   351.1 to 443.4
+skew 30, clusters of 40 sinks       10      1,165    450.2 to 468.3
+skew 45, 60 or 80                   8       1,243    378.8 to 418.2   340.9 to 439.1
+skew 45, slew 45                    8       1,053    368.3 to 405.5   332.5 to 425.8
+skew 45, slew 45, clusters of 40    8       877      385.3 to 423.6   345.7 to 444.8
+skew 30 or 35, slew 45              8       1,792    418.3 to 446.3   378.9 to 468.6
+skew 30, slew 50                    8       1,259    407.0 to 434.3   368.8 to 456.0
+skew 30, slew 55                    8       1,322    436.2 to 462.6   398.2 to 485.7
+==================================  ======  =======  ===============  ===============
+
+Slew is the leaves' aim at SS in ps (``-max_slew``), and skew the
+``-max_skew`` bound. The timer's figures of the skew 30 or 35 row are
+from skew 35. The tree is either left as built or padded, with nothing
+between: a bound above its own skew leaves it alone, and a bound below adds
+the levels back. The wire model changes nothing, since the builder prices
+trunks by the layers they will be routed on, as its log says. Taking the 17
+macro clock nets out of the tree left the wrapper clock gates driving the
+macros' pins over long wires, at 229.5 ps of slew, and was dropped. The macros are not the latest sinks of run
+17's tree (469.6 ps mean against 469.1 for the ungated flops), so a branch of
+their own would not shorten it.
+
+Whole flow
+----------
+
+Run 24 is the flow from the tree on with skew 45 and slew 45, run 25 with
+skew 30 and slew 50, and run 26 with skew 30, the libraries' slew and a tree
+of BUFx12 and BUFx24 alone. Insertion on the routed layouts is ``make
+clock-tree`` at SS on extracted wires, the latest arrival with the 5% derate,
+and the mean is over all 22,863 sinks of ``clk``:
+
+==================================  ==============  ==============  ==============  ==============
+figure                              run 17          run 24          run 25          run 26
+==================================  ==============  ==============  ==============  ==============
+clk buffers                         1,699           1,053           1,259           1,355
+insertion after the tree, ps        408.8 to 499.4  332.5 to 425.8  368.6 to 456.0  351.1 to 443.4
+hold buffers after the tree         10,511          9,892           9,713           9,900
+cell area after the tree, um2       16,774.5        16,556.9        16,603.4        16,712.2
+hold buffers added at route         2,252           3,927           3,520           3,254
+routed insertion, ps                448.0 to 484.1  365.3 to 421.0  404.2 to 447.9  391.7 to 439.0
+routed insertion, mean, ps          468.6           386.0           422.9           410.6
+routed clk wire, um                 46,128          not read        44,439          45,345
+hold buffers in the routed layout   15,547          16,817          16,019          15,985
+setup WNS clk at SS, ps             +2.9            -24.6           -29.3           -15.1
+setup WNS stall at SS, ps           +12.8           -4.9            -20.4           +21.0
+hold WNS at FF, ps                  +11.2           +10.3           +11.5           +10.1
+cells                               114,169         114,761         114,377         114,358
+cell area, um2                      17,179.8        17,185.1        17,198.7        17,252.2
+==================================  ==============  ==============  ==============  ==============
+
+At the clock tree stage every setting wins: 40 to 80 ps less insertion, 340 to
+650 fewer clock buffers, and 610 to 800 fewer hold buffers. At global route
+they lose it again. The hold repair there added 1,000 to 1,680 more buffers
+than in run 17. In runs 24 and 25 it found 924 and 846 endpoints just inside
+its 10 ps margin (worst -0.04 ps), against 410 in run 17. In run 26 the
+increase sits on the L1 port's input flops (507 buffers, against 9 in run
+17) and on the transform's scan inputs (1,269 against 851). The routed trees
+also spread wider, 44 to 56 ps from the earliest to the latest sink against 36
+ps in run 17.
+
+Every run ends with its worst setup on the output ``l1_req_valid``, launched
+from the stall flops or the core reset synchronizer at the die centre. Those
+flops are clocked 56 to 61 ps after the port's reference register, against 65
+ps in run 17. In runs 24 and 25 the repair rebuilt the stall flops' logic to
+that port 34 and 37 ps slower than in run 17. The specification's timing budget
+leaves that port about 15 ps, and at the clock tree stage every run's setup on
+clk is within 2 ps of run 17's and its stall group better, so the misses come
+from the repairs at route rather than from the trees' timing, but that was not
+proven.
+
+No setting is taken, since each one ends with more hold buffers and a setup
+miss. The changes of runs 25 and 26 are kept on the branches
+``cts-leaf-slew-50`` and ``cts-large-buffers``.
+
+Not checked
+-----------
+
+No layout of these runs went through the sign-off's clocks, slack or
+electrical checks, and the clock slew at typical, which the sign-off bounds at
+60 ps, was not measured for the 50 ps aim of run 25.
