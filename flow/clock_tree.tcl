@@ -16,7 +16,7 @@ proc out {line} {
   puts $output $line
 }
 
-# Load the layout at one corner, with the tree propagated
+# Load the layout at one corner with the tree propagated
 set ::clock_tree_built 1
 read_kit $corner 0
 read_db $database
@@ -40,8 +40,7 @@ if {$routed} {
 }
 out "clock tree of $database at $corner, wires $wires"
 
-# Walk each tree from its port to its sinks
-# A sink record is: clock, class, pin, cells on the way, gates on the way, path of driver pins.
+# Sort a master into macro, gate, buffer, register or logic
 proc cell_kind {master} {
   set name [$master getName]
   if {[$master isBlock]} {
@@ -59,6 +58,9 @@ proc cell_kind {master} {
   return logic
 }
 
+# Walk each tree from its port to its sinks
+# A sink is kept as its clock, class, pin, cells and gates on the way, and the
+# input pins of those cells.
 set sinks {}
 set tree_cells {}
 set clock_nets {}
@@ -99,12 +101,12 @@ foreach clock {clk reg_clk} {
   }
 }
 
-# Late arrival of the rising edge at a pin
+# Return the late arrival of the rising edge at a pin
 proc arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-# Location of an instance pin, in microns
+# Return the location of a pin's instance in microns
 proc location {name} {
   global block dbu
   set inst [$block findInst [join [lrange [split $name /] 0 end-1] /]]
@@ -112,7 +114,7 @@ proc location {name} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Minimum, mean and maximum of a list
+# Format the minimum, mean and maximum of a list
 proc spread {values} {
   set sum 0.0
   foreach value $values {
@@ -121,7 +123,7 @@ proc spread {values} {
   return [format "%.1f/%.1f/%.1f" [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
 
-# Levels and insertion by sink class
+# Report levels and insertion by sink class
 out ""
 out [format "%-14s %7s %14s %14s %20s %9s" class sinks "levels" "gates" "insertion_ps" "dist_um"]
 out [format "%-14s %7s %14s %14s %20s %9s" "" "" "min/mean/max" "min/mean/max" "min/mean/max" "mean"]
@@ -173,7 +175,7 @@ foreach class $classes {
   out [format "%-14s %7d %14s %14s %20s %9.1f" $class $count [spread $levels] [spread $gate_counts] [spread $times] [expr {$distance_sum / $count}]]
 }
 
-# Insertion of clk against distance from the clock pin
+# Report insertion against distance from the clock pin
 out ""
 out "clk insertion by distance from the clock pin"
 out [format "%-12s %7s %20s" distance_um sinks insertion_ps]
@@ -187,7 +189,7 @@ foreach bin [lsort -integer [dict keys $bins]] {
   out [format "%-12s %7d %20s" "$bin-[expr {$bin + 50}]" [llength $times] [spread $times]]
 }
 
-# Stages of the path to the latest clk sink
+# Split the path to the latest sink into cells and wires
 out ""
 lassign $latest clock class pin cells gates path
 out "latest clk sink: $pin ($class, [format %.1f $latest_time] ps)"
@@ -219,7 +221,7 @@ foreach stage_pin $pins {
 }
 out [format "cells %.1f ps, wires %.1f ps, over %d cells of which %d gates" $cell_total $wire_total $cells $gates]
 
-# Tree cells by master
+# Count the tree cells by master
 out ""
 out "tree cells by master"
 out [format "%-8s %-7s %-26s %6s %10s" clock kind cell count area_um2]
@@ -235,7 +237,7 @@ foreach key [lsort [dict keys $by_master]] {
   out [format "%-8s %-7s %-26s %6d %10.2f" $clock $kind $master_name $count [expr {$count * $area}]]
 }
 
-# Wire length of the clock nets, routed or by bounding box
+# Sum the clock wire, routed or by bounding box
 set lengths {clk 0.0 reg_clk 0.0}
 foreach {name clock} $clock_nets {
   set net [$block findNet $name]
@@ -257,7 +259,7 @@ foreach clock {clk reg_clk} {
   out [format "wire %s: %d nets, %.0f um (%s)" $clock $nets [dict get $lengths $clock] [expr {$routed ? "routed" : "bounding boxes"}]]
 }
 
-# Power share from a per-instance power table
+# Split the power of a per-instance table by group
 out ""
 if {$power_file eq ""} {
   out "power: no per-instance table given (CLOCK_POWER), no split made"
