@@ -1096,11 +1096,12 @@ latest path the ten cells take 428.0 ps and the wires 56.2 ps, about 43 ps a
 cell at SS. The tree builder aims the leaves at the libraries' 33 ps slew, the
 tree it builds that way has about 39 ps of skew of its own, and the 30 ps
 bound of the flow adds about two levels to balance it. The macros arrive with
-the flops, so a branch of their own would not shorten the tree. Trees without
-the two extra levels (runs 24 to 26) came 40 to 80 ps earlier and carried 610
-to 800 fewer hold buffers after the tree, but the hold repair at global route
-added 1,000 to 1,680 more than in run 17 and every routed layout missed setup
-on ``l1_req_valid``, so the flow keeps the bound.
+the flops, so a branch of their own would not shorten the tree. Shallower
+trees (runs 24 to 27) came 19 to 83 ps earlier on the routed layout and, in
+run 25, drew 3.0 mW less in the clock group. The hold repair at global route
+added 1,000 to 1,680 more buffers to each of them than to run 17, and three
+of the four missed setup on ``l1_req_valid``, so the flow keeps the bound and
+the libraries' slew aim.
 
 
 Ports

@@ -62,6 +62,10 @@ below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 26  | 1c37794| 3       | 114358| ECO     | -15.1  | +21.0  | 10.1   | 34       | 0     | 17252.2  | 66.0  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 27  | 1c37794| 3       | 115070| ECO     | +4.5   | +18.8  | 10.0   | 41       | 0     | 17202.4  | 65.9  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 28  | 1c37794| 3       | 114815| ECO     | -50.2  | -10.8  | 11.4   | 39       | 0     | 17246.7  | 66.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
@@ -167,10 +171,10 @@ slices eight runs pass and the workload reads 18.086 and 18.264. At 3 slices
 that commit synthesizes to the signed-off netlist byte for byte, so the
 layout of run 17 stands.
 
-Runs 24 to 26 rebuild run 17's netlist and placement byte for byte and change
+Runs 24 to 28 rebuild run 17's netlist and placement byte for byte and change
 only the clock tree's settings, which stayed uncommitted on top of commit
-1c37794 (runs 25 and 26 are on the branches ``cts-leaf-slew-50`` and
-``cts-large-buffers``). None is taken.
+1c37794 (runs 25, 26 and 27 are on the branches ``cts-leaf-slew-50``,
+``cts-large-buffers`` and ``cts-leaf-slew-55``). None is taken.
 
 Records
 -------
@@ -205,6 +209,7 @@ Records
   9 slices, and why the workload still misses at 8 and 9 (run 22).
 * `23_handoff_sdc_read_back.rst`: the hand-off SDC files timed against the
   committed constraints, and why they are now written per corner (run 23).
-* `24_clock_tree_levels.rst`: what sets the clock tree's insertion, and three
-  shallower trees that came earlier but cost hold buffers and setup after
-  routing (runs 24 to 26).
+* `24_clock_tree_levels.rst`: what sets the clock tree's insertion, four
+  shallower trees that came earlier but cost hold buffers after routing, and
+  how far the routed figures move for a small change of the tree (runs 24 to
+  28).
