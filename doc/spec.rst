@@ -1097,8 +1097,8 @@ cell at SS. The tree builder aims the leaves at the libraries' 33 ps slew, the
 tree it builds that way has about 39 ps of skew of its own, and the 30 ps
 bound of the flow adds about two levels to balance it. The macros arrive with
 the flops, so a branch of their own would not shorten the tree. Shallower
-trees (runs 24 to 27) came 19 to 83 ps earlier on the routed layout and, in
-run 25, drew 3.0 mW less in the clock group. The hold repair at global route
+trees (runs 24 to 27) came 19 to 83 ps earlier on the routed layout, and
+those of runs 25 and 27 drew 2.8 to 3.0 mW less in the clock group. The hold repair at global route
 added 1,000 to 1,680 more buffers to each of them than to run 17, and three
 of the four missed setup on ``l1_req_valid``, so the flow keeps the bound and
 the libraries' slew aim.

@@ -113,10 +113,21 @@ flops' logic to that port 34 and 37 ps slower than in run 17. The
 specification's timing budget leaves that port about 15 ps, so its slack
 depends on how each repair rebuilds that logic, which was not proven.
 
-Sign-off's power check (``--only power``) on run 25's layout reads 225.44 mW
-against 227.87 mW in sign-off 9. The clock group falls from 19.72 to 16.73 mW,
-the flops stay at 35.3 mW and the other logic rises from 17.22 to 17.75 mW
-with the extra hold buffers.
+Sign-off's power check (``--only power``) was run on the layouts of runs 25
+and 27, against sign-off 9 on run 17's:
+
+=====================  ===========  ======  ======
+power (mW)             sign-off 9   run 25  run 27
+=====================  ===========  ======  ======
+block                  227.87       225.44  225.11
+clock group            19.72        16.73   16.92
+flops                  35.27        35.31   35.28
+other logic            17.22        17.75   17.24
+=====================  ===========  ======  ======
+
+The shallower trees save about 3 mW in the clock group. The extra hold buffers
+of run 25 cost 0.5 mW in the other logic and those of run 27 0.02 mW. Where
+run 27's extra buffers sit was not read.
 
 No setting is taken, since each one ends with more hold buffers than run 17,
 and all but run 27 with a setup miss. The changes of runs 25, 26 and 27 are
