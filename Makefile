@@ -504,6 +504,16 @@ region-picture: $(BUILD)/$(README_STAGE).def flow/region_picture.py
 	klayout -zz -r flow/region_picture.py -rd def=$(BUILD)/$(README_STAGE).def -rd out=doc/images/tlas_regions.png \
 	  > $(LOGS)/region_picture.log 2>&1
 
+# Static drop map from the ir folder of a sign-off run, with the layout's macros outlined
+IR_DIR ?= build/signoff/$(DESIGN)/ir
+IR_DEF ?= $(BUILD)/5_eco.def
+IR_MAP ?= doc/images/tlas_ir_drop.png
+
+.PHONY: ir-map
+ir-map: flow/ir_map.py
+	@mkdir -p $(dir $(IR_MAP))
+	python3 flow/ir_map.py --ir $(IR_DIR) --def $(IR_DEF) --out $(IR_MAP)
+
 # Windows of the die that the sign-off's sampled DRC has drawn, over the runs given
 # as SEED=FOLDER (each a drc folder of a sign-off run); needs a Python with the
 # KLayout module, such as $PYTHON_EXE.
