@@ -203,6 +203,11 @@ clock-tree: $(if $(CLOCK_DB),$(CLOCK_DB),$(BUILD)/$(CLOCK_STAGE).odb)
 	  $(call layout,flow/clock_tree.tcl,$(LOGS)/clock_tree_$(CLOCK_STAGE).log) > /dev/null
 	@cat $(BUILD)/reports/clock_tree_$(CLOCK_STAGE).txt
 
+# Signal wire by layer, and its track use over squares of the routed layout
+.PHONY: layer-use
+layer-use: $(BUILD)/5_eco.def
+	python3 flow/layer_use.py --def $(BUILD)/5_eco.def
+
 # Cells, flops and area by unit of the synthesized netlist, into the specification
 .PHONY: unit-sizes
 unit-sizes:
