@@ -1524,12 +1524,104 @@ R0, MX, MY or R180, and has a 2 um halo.
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
 
-The grid has M1 and M2 rails and its main straps on M8 and M9. M5 straps over
-each macro join the macro's M4 supply pins. Signals route on M2 to M7. The
-static IR drop limit is 3% of the supply on each rail. With about 88 mW in the
-macros (estimate) and a cell power still to be measured, the M8 and M9 pitch is
-set from the first power figure.
+The grid has M1 and M2 rails along every row, M7 straps over the cell area and
+a mesh of M8 and M9 straps over the whole die. Signals route on M2 to M7, and
+M8 and M9 carry only the grid. The parent feeds the block on M9, and the
+sign-off's ir check places its sources along every M9 strap. Over each macro,
+M5 straps cross the macro's M4 supply pins and reach the M8 straps through via
+stacks of two cuts a level. Each strap has its partner of the other net beside
+it, at the spacing given.
 
+=====  ==========  ========  ========  ==========  ===============================
+layer  direction   width um  pitch um  spacing um  use
+=====  ==========  ========  ========  ==========  ===============================
+M1     horizontal  0.018     row       none        rails
+M2     horizontal  0.018     row       none        rails
+M5     vertical    0.12      4.32      0.072       over macros only
+M7     vertical    0.544     5.4       2.156       over cells, signals between
+M8     horizontal  1.4       5.0       1.1         grid only
+M9     vertical    1.6       10.0      3.4         grid only, the block's pins
+=====  ==========  ========  ========  ==========  ===============================
+
+The macro grid keeps a halo of 0.5 um, against the 2 um placement halo, so that
+the core's M7 straps run up to the macro edges and the rails beside a macro
+reach a strap within one pitch.
+
+The static drop must stay at or below 2.0% of the 0.7 V supply (14 mV) on each
+rail. The ir check takes the power check's total on the workload, macros
+included. Each macro carries its Liberty power at the workload's activity plus
+the full-rate figure of the sign-off's power settings (6.0 mW for a 256x128
+macro, 5.0 mW for a 64x256 and 2.0 mW for a 256x32), and the solver spreads
+that current over the macro's own M4 supply pins. In sign-off 9 the macros drew
+155.7 mW of 227.9 mW.
+
+Where the drop peaks
+^^^^^^^^^^^^^^^^^^^^
+
+All three columns are the ir check on the netlist of release 1.0.1, with the
+grid of that release (sign-off 9), with M8 at 5 um (run 29) and with the grid
+above (run 32). Drops are the worst pin of each group in mV.
+
+=================================  ===========  ===========  ===========
+group                              sign-off 9   run 29       run 32
+=================================  ===========  ===========  ===========
+power (mW)                         227.9        226.4        225.3
+VDD worst                          19.10        9.85         9.88
+VSS worst                          19.17        11.06        9.78
+VDD worst (% of 0.7 V)             2.73         1.41         1.41
+VSS worst (% of 0.7 V)             2.74         1.58         1.40
+256x32 tag macros                  15.7 - 19.2  9.7 - 9.9    9.2 - 9.9
+64x256 macros                      9.2 - 11.1   5.9 - 6.2    5.8 - 5.9
+256x128 data macros                8.3 - 11.4   4.6 - 6.0    4.6 - 4.9
+standard cells, VDD                7.65         6.99         6.77
+standard cells, VSS                11.81        11.06        6.01
+=================================  ===========  ===========  ===========
+
+With M8 at 10 um both rails peaked on the three 256x32 tag macros. A tag macro
+is 8.36 um wide, so it has two M5 straps a net, and its 8.5 mA rose through
+eight stacks, 1.1 mA each. A stack of two cuts on V5, V6 and V7 has about
+14 ohm at the sign-off's 11.8 and 8.2 ohm a cut, so most of the drop lay in
+these stacks. Halving the M8 pitch doubles the stacks on every macro, and the
+tag macros fell to 9.9 mV. The peak then lay among the pass-through's output
+buffers east of the instance tag macro (VSS, 11.1 mV at x 218 um, y 13 um).
+The core's M7 straps had stopped at the 2 um halo of the macro grid, and the
+rails there ran about 6 um to their first VSS strap. With the 0.5 um halo the
+worst standard cell reads 6.8 mV, and the tag macros lead again at 1.41%.
+
+The power work for release 1.1 lowers the macros' Liberty power, while the
+full-rate figures stay. A macro's drop is in proportion to its current, so the
+tag macros' 1.41% falls with their power.
+
+.. image:: images/tlas_ir_drop.png
+
+The map of run 32 (VDD above, VSS below) shows the worst pin drop in each
+square micron, each macro filled with its own pin's drop and outlined. The
+scale runs from blue at no drop to red at 14 mV, and white is above 14 mV.
+``doc/images/tlas_ir_drop_1_0_1.png`` is the same map of sign-off 9. Both are
+drawn by ``make ir-map``, which you point at a sign-off run's ir folder
+(``IR_DIR``) and the layout's DEF (``IR_DEF``). It also prints the worst pin of
+each rail, of the standard cells and of each macro type, and the current that
+each via level carries at the worst pin, and it fails when its worst pin
+differs from the check's own log.
+
+Routing left on M7
+^^^^^^^^^^^^^^^^^^
+
+The M7 straps are as in release 1.0.1 and take about a quarter of the M7
+tracks. The route stage logs the global router's use by layer. In run 35,
+which repeats run 32's route stage and writes the same routed DEF, the router
+counts 1,225,068 M7 track units after the grid and fills 20.3% of them with no
+overflow. The same global route on run 17's database counts 1,242,567, so the
+new grid takes 1.4% of M7. The other layers are 23 to 35% used, and the first
+pass leaves 34 congested gcell edges, on M2 (8), M3 (5) and M6 (21). Over
+10 um squares of run 32's routed layout (``make layer-use``), M7 carries 12.1%
+of the signal wire and uses 13.6% of its tracks on average, up to 64% in the
+node cache's east channel. Denser M7 straps would cost tracks there, and the
+drop no longer lies in M7, so M7 keeps its straps.
+
+Run 32's layout passes the sign-off's slack check with +3.4 ps of setup at SS
+and +10.5 ps of hold at FF, and its stall group has +1.9 ps of setup with the
+sign-off's parasitics.
 
 Size
 ----

@@ -56,15 +56,29 @@ below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 23  | b46f69d| 3       | 114169| views   |        |        |        |          |       |          |       |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
-| 24  | 1c37794| 3       | 114761| ECO     | -24.6  | -4.9   | 10.3   | 26       | 0     | 17185.1  | 65.9  |
+| 24  | 3fce924| 3       | 114761| ECO     | -24.6  | -4.9   | 10.3   | 26       | 0     | 17185.1  | 65.9  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
-| 25  | 1c37794| 3       | 114377| ECO     | -29.3  | -20.4  | 11.5   | 36       | 0     | 17198.7  | 65.9  |
+| 25  | 3fce924| 3       | 114377| ECO     | -29.3  | -20.4  | 11.5   | 36       | 0     | 17198.7  | 65.9  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
-| 26  | 1c37794| 3       | 114358| ECO     | -15.1  | +21.0  | 10.1   | 34       | 0     | 17252.2  | 66.0  |
+| 26  | 3fce924| 3       | 114358| ECO     | -15.1  | +21.0  | 10.1   | 34       | 0     | 17252.2  | 66.0  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
-| 27  | 1c37794| 3       | 115070| ECO     | +4.5   | +18.8  | 10.0   | 41       | 0     | 17202.4  | 65.9  |
+| 27  | 3fce924| 3       | 115070| ECO     | +4.5   | +18.8  | 10.0   | 41       | 0     | 17202.4  | 65.9  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
-| 28  | 1c37794| 3       | 114815| ECO     | -50.2  | -10.8  | 11.4   | 39       | 0     | 17246.7  | 66.0  |
+| 28  | 3fce924| 3       | 114815| ECO     | -50.2  | -10.8  | 11.4   | 39       | 0     | 17246.7  | 66.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 29  | c51c31d| 3       | 117066| ECO     | +0.1   | +16.4  | 10.2   | 33       | 75    | 17405.3  | 66.2  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 30  | 345b49b| 3       | 114705| ECO     | -17.3  | +14.8  | 11.3   | 44       | 0     | 17263.2  | 66.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 31  | 345b49b| 3       | 115154| ECO     | -22.5  | +8.4   | 10.2   | 42       | 0     | 17267.8  | 66.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 32  | 345b49b| 3       | 114359| ECO     | -13.3  | +0.3   | 10.0   | 30       | 0     | 17126.1  | 65.8  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 33  | 345b49b| 3       | 118239| ECO     | -30.9  | -2.2   | 7.8    | 41       | 0     | 17479.9  | 66.4  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 34  | 345b49b| 3       |       | route   |        |        |        |          |       |          |       |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 35  | 345b49b| 3       | 114359| ECO     | -13.3  | +0.3   | 10.0   | 30       | 0     | 17126.1  | 65.8  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
@@ -173,8 +187,16 @@ layout of run 17 stands.
 
 Runs 24 to 28 rebuild run 17's netlist and placement byte for byte and change
 only the clock tree's settings, which stayed uncommitted on top of commit
-1c37794 (runs 25, 26 and 27 are on the branches ``cts-leaf-slew-50``,
+3fce924 (runs 25, 26 and 27 are on the branches ``cts-leaf-slew-50``,
 ``cts-large-buffers`` and ``cts-leaf-slew-55``). None is taken.
+
+Runs 29 to 35 lay out the netlist of run 17 with the power grids of release
+1.1, each from the working tree on top of the commit given, which held the
+grid settings uncommitted. Run 29's M8 straps stood 0.96 um apart, which the
+router marks 75 times. Run 34 was stopped in detailed routing when the machine
+ran out of memory. Run 35 repeats run 32's route and ECO stages with the
+router's report by layer and writes the same DEF byte for byte. The ir check
+ran on runs 29 and 32, and the slack check on run 32.
 
 Records
 -------
@@ -213,3 +235,5 @@ Records
   shallower trees that came earlier but cost hold buffers after routing, and
   how far the routed figures move for a small change of the tree (runs 24 to
   28).
+* `29_power_grid.rst`: the power grid of release 1.1, where the static drop
+  peaked and why, and the grids of runs 29 to 35.
