@@ -1619,9 +1619,9 @@ of the signal wire and uses 13.6% of its tracks on average, up to 64% in the
 node cache's east channel. Denser M7 straps would cost tracks there, and the
 drop no longer lies in M7, so M7 keeps its straps.
 
-Run 32's layout passes the sign-off's slack check with +3.4 ps of setup at SS
-and +10.5 ps of hold at FF, and its stall group has +1.9 ps of setup with the
-sign-off's parasitics.
+Run 32's layout passes the sign-off's grid and routing checks, and its slack
+check with +3.4 ps of setup at SS and +10.5 ps of hold at FF. Its stall group
+has +1.9 ps of setup with the sign-off's parasitics.
 
 Size
 ----

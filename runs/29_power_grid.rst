@@ -95,11 +95,14 @@ leaves it almost no margin.
 Unchecked
 ---------
 
-Of the sign-off's checks only ir and slack ran on run 32, with the project's
-targets script. The rest (drc, lvs, grid, routing, power and the others) has
-not run on a layout with the new grid, so the M8 gaps and the M7 straps beside
-the macros are checked only by the router's own rules. The drop at the lower
-power of release 1.1 is estimated, not measured.
+On run 32 the sign-off's ir, slack, grid and routing checks ran, with the
+project's targets script. Grid passes 7 of 7 items, with both nets fed and
+nothing cut off. The first routing check ended in an error when the machine
+ran out of memory and killed its rule check. Run again alone, it passes 6 of 6
+items: no marker of the router's rules, no open among 117,988 signal nets, no
+short and no net above M7. Drc, lvs, power and the other checks have not run
+on a layout with the new grid. The drop at the lower power of release 1.1 is
+estimated, not measured.
 
 Run times
 ---------
@@ -108,5 +111,6 @@ Each layout run (synthesis, floorplan to ECO) took 4 to 6 minutes at
 ``LAYOUT_THREADS=4``. The ir check took 15 minutes on run 29 and 22 minutes on
 run 32, most of it in the workload's gate-level simulation and the power
 check it needs, on a machine shared with other runs. The slack check took
-10 minutes, and the targets script 12 seconds. The report by layer costs
+10 minutes, the grid check 3 minutes, the routing check 9 minutes and the
+targets script 12 seconds. The report by layer costs
 the route stage about 8 seconds.

@@ -196,7 +196,7 @@ grid settings uncommitted. Run 29's M8 straps stood 0.96 um apart, which the
 router marks 75 times. Run 34 was stopped in detailed routing when the machine
 ran out of memory. Run 35 repeats run 32's route and ECO stages with the
 router's report by layer and writes the same DEF byte for byte. The ir check
-ran on runs 29 and 32, and the slack check on run 32.
+ran on runs 29 and 32, and the slack, grid and routing checks on run 32.
 
 Records
 -------
