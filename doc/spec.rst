@@ -1747,9 +1747,11 @@ Flop arrays
 Every flop structure of about 500 bits or more is listed below with the
 arithmetic that sets it. A queue is counted as entries times entry bits, and a
 structure that the second table splits by field (the issue slots, the lookup
-queue) is counted whole. Savings are estimated at 0.29 um2 for each flop and
-0.12 um2 for its hold multiplexer, from the Liberty areas of DFFHQNx1 and
-AO32x1 at SS, before scan.
+queue) is counted whole. A saving is measured by synthesis at 3 slices
+(``make synth``, flops and standard-cell area before scan) against the netlist
+of run 17, which holds 22,925 flops and 12,949.2 um2. Savings not yet measured
+are estimated at 0.29 um2 for each flop and 0.12 um2 for its hold multiplexer,
+from the Liberty areas of DFFHQNx1 and AO32x1 at SS.
 
 =====================================  ===========  ===========================================================
 structure                              bits         what sets the depth and width
@@ -1759,9 +1761,9 @@ L1 response buffer                     4 x 512      One line per L1 tag. L1 retu
                                                     512-bit line. Sized to need.
 L1 response capture                    512          The response pins are registered before the buffer, one
 (``u_l1_port.capture_data``)                        line. Sized to need, but loaded in every cycle.
-L1 request data                        512          One request register of the port. Only a spill loads it,
-(``u_l1_port.req_data_q``)                          with the 256-bit stack word in one half and zeros in the
-                                                    other, so 256 bits and the half would do.
+L1 request data                        256 + 1      The stack word of the last spill and the half that it
+(``u_l1_port.req_data_q``,                          writes. The pins take the word in that half and zeros in
+``req_data_high_q``)                                the other, as the spill client gives them. Sized to need.
 Instance result queue                  2 x 494      The instance record less its 24 reserved bits (488) and
 (``u_instance_cache.result_*``)        = 988        the ray ID. The cache accepts a lookup only while an
                                                     entry is free for it and for every lookup or answer in
@@ -1799,12 +1801,12 @@ Save queue                             2 x 262      The world part (256 bits) an
                                                     ray and the next. Sized to need.
 =====================================  ===========  ===========================================================
 
-Three of these structures hold more than their function needs:
+The structures below held, or still hold, more than their function needs:
 
-* The L1 request data needs 256 flops for the stack word and one for the half.
-  The pins would then take the word in the enabled half and zeros in the
-  other. This saves 256 flops with their multiplexers, about 105 um2, less
-  about 22 um2 for 256 AND gates.
+* The L1 request data held the whole 512-bit line of a spill, of which one
+  half is always zero. It now holds the 256-bit stack word and one bit for the
+  half, and the pins are rebuilt from them. Synthesis gives 22,670 flops and
+  12,838.1 um2, so 255 flops and 111.1 um2 less than run 17.
 * The issue slots copy the matrix, BLAS root and instance ID (480 bits a slot)
   from the head of the instance result queue. If the queue kept its entry
   until the issue, the slots could read them there, which saves 960 flops,
