@@ -1784,9 +1784,15 @@ Fill data, node and instance cache     2 x 512      The fill engine copies the l
 (``u_miss_tracker.fill_data``)         = 1,024      buffer when it takes the fill, so that the L1 tag is free
                                                     while it installs the line and answers up to 8 parked
                                                     lookups.
-Fill tables, node and instance cache   2 x 8 x 38   Index 32, L1 tag 2 and four flags for each of 8 fills per
-(``u_miss_tracker.fill_*``)            = 608        cache. Only 4 requests can be outstanding at L1 for all
-                                                    clients, so fills 5 to 8 of a cache only wait for a tag.
+Fill table, node cache                 8 x 38       Index 32, L1 tag 2 and four flags for each fill. A lookup
+(``u_miss_tracker.fill_*``             = 304        is accepted only while the held fills plus the lookups in
+in ``u_node_cache``)                                the three stages plus the one accepted now stay below the
+                                                    entries, so one lookup per cycle needs more entries than
+                                                    held fills plus 4. Sized to need.
+Fill table, instance cache             4 x 38       As for the node cache. The two result entries keep at
+(``u_miss_tracker.fill_*``             = 152        most 2 lookups in the stages with the one accepted, so 4
+in ``u_instance_cache``)                            entries let hits pass with one fill held. Above 7 slices
+                                                    the cache has 4 result entries and keeps 8 fills.
 Node response                          512          The registered 512-bit node response at the west edge.
 (``u_node_cache.rsp_data_q``)                       Sized to need.
 Lookup queue                           16 x 38      Instance index 32 and ray ID 6. The depth of 16 follows
@@ -1812,9 +1818,17 @@ The structures below held, or still hold, more than their function needs:
   until the issue, the slots could read them there, which saves 960 flops,
   about 390 um2. The cache then has fewer free result entries, so the
   workload run (at most 18/N unstalled cycles per ray) must still pass.
-* The fill tables keep 8 fills per cache where at most 4 can be at L1. With 4
-  entries a fifth miss to a new line would hold the lookups instead of
-  parking, which saves 304 flops, about 125 um2.
+* The fill tables kept 8 fills in each cache. The node cache keeps them,
+  because it must take one lookup per cycle on a hit. With 4 entries and no
+  fill held, its ready falls after four lookups in a row, and the caches run
+  took 79 cycles for its 64 hits and failed. The instance cache takes a
+  lookup every 2.5 cycles at best, and its result reservation already bounds
+  the lookups in flight, so it now has 4 fills up to 7 slices. Synthesis
+  gives 22,501 flops and 12,683.4 um2, 169 flops and 154.7 um2 less than with
+  8. Besides the 152 table bits, the fill numbers in the parked lookups and
+  the request path lose a bit each. The bench passes with 64 hits in 64
+  cycles, and the workload still reads 18.000 at 3, 6 and 7 slices
+  (``make bench`` and ``make bench-slices``).
 
 The lookup queue's depth is a choice and not a bound. Halving it saves 304
 flops, about 125 um2, with the same workload condition. The fill data
