@@ -1795,10 +1795,12 @@ in ``u_instance_cache``)                            entries let hits pass with o
                                                     the cache has 4 result entries and keeps 8 fills.
 Node response                          512          The registered 512-bit node response at the west edge.
 (``u_node_cache.rsp_data_q``)                       Sized to need.
-Lookup queue                           16 x 38      Instance index 32 and ray ID 6. The depth of 16 follows
-(``u_ray_table.lookup_entry_*``)       = 608        from no latency or credit. The queue keeps a RETIRE or an
-                                                    ERROR from waiting behind INSTANCEs while the transform is
-                                                    full, and up to 64 INSTANCEs (one per ray) can wait.
+Lookup queue                           8 x 38       Instance index 32 and ray ID 6. The queue keeps a RETIRE
+(``u_ray_table.lookup_entry_*``)       = 304        or an ERROR from waiting behind INSTANCEs while the
+                                                    transform is full. A RETIRE held back keeps its ray ID
+                                                    longer, and the 64 IDs carry at most 64 rays per round
+                                                    trip (see Throughput), so the queue has 8 entries at 3
+                                                    slices and 16 above.
 Ray masks and flags                    64 x 10      One 8-bit mask and 2 flag bits for each of the 64 ray IDs,
 (``u_ray_table.ray_mask``, flags)      = 640        read by the cull test. Sized to need.
 Save queue                             2 x 262      The world part (256 bits) and ray ID of an accepted ray.
@@ -1830,8 +1832,35 @@ The structures below held, or still hold, more than their function needs:
   cycles, and the workload still reads 18.000 at 3, 6 and 7 slices
   (``make bench`` and ``make bench-slices``).
 
-The lookup queue's depth is a choice and not a bound. Halving it saves 304
-flops, about 125 um2, with the same workload condition. The fill data
+* The lookup queue had 16 entries at every slice count. Its occupancy was
+  measured in the workload run at each slice count, in every unstalled cycle
+  in which it held an entry:
+
+  ======  ==============  =============  ===============  ==============
+  slices  cycles with an  mean entries   cycles above 8   cycles full
+          entry
+  ======  ==============  =============  ===============  ==============
+  3       5,572           14.9           5,419            3,620
+  6       2,890           12.1           2,165            995
+  7       2,505           12.5           2,026            672
+  8       2,139           9.9            1,263            309
+  9       1,852           6.9            648              80
+  ======  ==============  =============  ===============  ==============
+
+  The counts come from counters added to a copy of the RTL of release 1.0.1.
+  The queue holds more than 8 entries in most of those cycles at 3 to 8
+  slices. With 8 entries the workload read 18.000 at 3 slices, but 18.383 at
+  4, 19.531 at 5, 20.824 at 6 and 21.457 at 7 (``make bench-slices``). A
+  full queue holds the command queue, RETIREs included, so a ray ID is freed
+  later, and the 64 IDs hold the rate to 18/N only while the round trip stays
+  within 64 x 18/N cycles (384 at 3 slices, 288 at 4, 192 at 6). The round
+  trip itself was not measured. The queue therefore has 8 entries at 3
+  slices, where the block is built, and 16 above. Synthesis gives 22,194
+  flops and 12,523.3 um2, 307 flops and 160.1 um2 less than with 16. The
+  bench passes at 3 slices, and with 16 entries the workload reads 18.000 at
+  6 and 7 slices, 18.086 at 8 and 18.264 at 9.
+
+The fill data
 registers could go if the fill engine left its line in the L1 response buffer,
 which saves 1,024 flops, about 420 um2, but holds an L1 tag and the buffer's
 single output for up to 9 slots of every fill.
