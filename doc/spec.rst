@@ -1781,9 +1781,9 @@ Side queue                             6 x 136      One side record for every ra
 Pass-through stages                    2 x 528      Two stages of the 528-bit bus, the latency of 2 that the
 (``u_passthrough``)                    = 1,056      interface gives. Sized to need.
 Fill data, node and instance cache     2 x 512      The fill engine copies the line out of the L1 response
-(``u_miss_tracker.fill_data``)         = 1,024      buffer when it takes the fill, so that the L1 tag is free
-                                                    while it installs the line and answers up to 8 parked
-                                                    lookups.
+(``u_miss_tracker.fill_data``)         = 1,024      buffer when it takes the fill, so that the L1 tag and the
+                                                    buffer's output are free while it installs the line and
+                                                    answers up to 8 parked lookups. Sized to need.
 Fill table, node cache                 8 x 38       Index 32, L1 tag 2 and four flags for each fill. A lookup
 (``u_miss_tracker.fill_*``             = 304        is accepted only while the held fills plus the lookups in
 in ``u_node_cache``)                                the three stages plus the one accepted now stay below the
@@ -1860,10 +1860,20 @@ The structures below held, or still hold, more than their function needs:
   bench passes at 3 slices, and with 16 entries the workload reads 18.000 at
   6 and 7 slices, 18.086 at 8 and 18.264 at 9.
 
-The fill data
-registers could go if the fill engine left its line in the L1 response buffer,
-which saves 1,024 flops, about 420 um2, but holds an L1 tag and the buffer's
-single output for up to 9 slots of every fill.
+* The fill data registers are kept. They could go if the fill engine left
+  its line in the L1 response buffer, but the line would then hold its L1 tag
+  and the buffer's single output until the engine frees the fill. In the
+  workload run the engine holds a fill for 7 cycles on average (448 cycles
+  for 64 node fills and 224 for 32 instance fills, at every slice count from
+  3 to 9), and in the caches run for up to 33 cycles. The four L1 tags are
+  already all busy in 172 unstalled cycles of the workload run at each slice
+  count, with a request waiting for a tag in 150 of them, and every other
+  client's response would wait behind the fill for the buffer's output. A
+  copy of the RTL with the 4 instance fills, and with the registers replaced
+  by wires, was only synthesized and does not work. It has 1,024 flops and
+  443.8 um2 less than the same RTL with the registers, before the second
+  buffer output or the arbitration that it would need. The cycle counts come
+  from counters added to a copy of the RTL of release 1.0.1.
 
 Enables without clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
