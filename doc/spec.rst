@@ -1773,7 +1773,8 @@ Issue slots                            2 x 744      Matrix 384, BLAS root 64, in
 (``u_ray_table.slot_*``)               = 1,488      tmin 32, ray ID 6 and flags 2. Two entries, so that one
                                                     waits for the transform while the next takes its ray part
                                                     from the save macro a cycle after its result. The matrix,
-                                                    root and instance ID repeat the result queue entry.
+                                                    root and instance ID repeat the result queue entry, so
+                                                    that the entry is free once the slot takes it.
 Side queue                             6 x 136      One side record for every ray in flight. A ray takes 27
 (``u_transform.side_entry``)           = 816        cycles from issue to output and a slice takes a ray at
                                                     most every 18, so each slice has at most 2 in flight, 6
@@ -1816,10 +1817,21 @@ The structures below held, or still hold, more than their function needs:
   half, and the pins are rebuilt from them. Synthesis gives 22,670 flops and
   12,838.1 um2, so 255 flops and 111.1 um2 less than run 17.
 * The issue slots copy the matrix, BLAS root and instance ID (480 bits a slot)
-  from the head of the instance result queue. If the queue kept its entry
-  until the issue, the slots could read them there, which saves 960 flops,
-  about 390 um2. The cache then has fewer free result entries, so the
-  workload run (at most 18/N unstalled cycles per ray) must still pass.
+  from the head of the instance result queue, and they keep the copies. A
+  result entry is reserved from the lookup's acceptance until the slot takes
+  it, at least 5 cycles. If the slot read the three fields from the entry, the
+  entry would stay until the slot issues, and in the workload run a slot
+  waits at least 2 cycles from its take to its issue (4 cycles for 553 of 934
+  records at 6 slices, counted with counters added to a copy of the RTL of
+  release 1.0.1). Two entries held for at least 7 cycles give one hit every
+  3.5 cycles, above 18/N at 6 slices (3.0) and 7 slices (2.57), so the change
+  needs three entries up to 7 slices. A trial RTL with the entry kept until
+  its slot leaves, three entries up to 7 slices and four above, had 463 flops
+  and 248.4 um2 less (synthesis). Its bench passed at 3 slices and the
+  workload read 18.000 at 6 slices, but 18.011 at 7, 18.580 at 8 and 18.944
+  at 9 (``make bench-slices``), and its equivalence proof ended undecided
+  after 616 s, since a ring of three entries leaves a fourth pointer value
+  unreachable. The copies therefore stay.
 * The fill tables kept 8 fills in each cache. The node cache keeps them,
   because it must take one lookup per cycle on a hit. With 4 entries and no
   fill held, its ready falls after four lookups in a row, and the caches run
