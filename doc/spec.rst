@@ -1747,11 +1747,11 @@ Flop arrays
 Every flop structure of about 500 bits or more is listed below with the
 arithmetic that sets it. A queue is counted as entries times entry bits, and a
 structure that the second table splits by field (the issue slots, the lookup
-queue) is counted whole. A saving is measured by synthesis at 3 slices
-(``make synth``, flops and standard-cell area before scan) against the netlist
-of run 17, which holds 22,925 flops and 12,949.2 um2. Savings not yet measured
-are estimated at 0.29 um2 for each flop and 0.12 um2 for its hold multiplexer,
-from the Liberty areas of DFFHQNx1 and AO32x1 at SS.
+queue) is counted whole. Each saving below is measured by synthesis at 3
+slices (``make synth``, flops and standard-cell area before scan) against the
+RTL just before that change, in the order of the list, starting from the
+netlist of run 17 (22,925 flops, 12,949.2 um2). The three changes taken
+bring it to 22,194 flops and 12,523.3 um2, 731 flops and 425.9 um2 less.
 
 =====================================  ===========  ===========================================================
 structure                              bits         what sets the depth and width
