@@ -1741,6 +1741,61 @@ and one ungated end the mean skew lies between -3.0 and +5.2 ps. Those
 endpoints take 933 hold buffers on data inputs and 1,653 on scan inputs. How
 many of them the skew alone makes necessary was not measured.
 
+Every hold check at FF carries 8 ps of hold uncertainty, and each layout
+stage pads to a further 10 ps. The output of a flop that meets the scan input
+of the next flop directly had 18.3 ps of hold slack in sign-off 9 where both
+flops hang on one leaf buffer, with 32.2 ps of reconvergence credit for the
+shared clock path. Where the two clock paths part near the root, most of that
+credit is lost to the early and late derates, so a scan input needs padding
+mostly where its neighbours in the chain sit on different branches of the
+tree. The input ports and macro pins share a different cause. The minimum
+delay of 0 on an input port counts from the clock pin of a reference register,
+and the timer gives that clock path and the capture flop's no credit for their
+shared part of the tree, so a port-to-flop path pays the derates over the
+whole tree. A macro input needs 50 ps of hold from its Liberty view. Both
+therefore take chains of BUFx2, which gives about 14 ps at FF. In run 17 a flop
+fed from an input port took 3.2 hold buffers on average and a macro pin 2.7,
+against 1.3 at a scan input.
+
+The 10 ps margin of the last stage is set by the port paths. Taken endpoint
+by endpoint over run 17, sign-off 9 read port-to-flop hold 5.0 ps worse than
+the extraction of the eco stage in the median and 7.4 ps worse at most, other
+flop inputs at most 5.3 ps worse, and macro pins at most 4.3 ps worse. A
+margin of 5 ps at the clock tree stage alone saved no buffers on a layout of
+commit 9c1ec2b (8,611 against 8,585), because the routing stages padded the
+same endpoints later.
+
+Hold repair now frees the delay cells HB2xp67 to HB4xp67 and bars BUFx2
+while it runs, at every stage. HB2xp67 has the area of BUFx2 and about 20 ps
+of delay at FF. The delay cells are also slower at SS, so the port paths that
+sit between their setup and hold budgets lose setup slack.
+
+============================  ======  =========  ==========  =======  ======
+layout                        hold    hold area  cell area   setup    hold
+                              cells   (um2)      (um2)       (ps)     (ps)
+============================  ======  =========  ==========  =======  ======
+run 17, sign-off 9            15,547  1,260.5    17,179.8    +11.0    +7.5
+delay cells (commit 04d5047)  11,668  883.0      16,810.8    +6.8     +6.3
+============================  ======  =========  ==========  =======  ======
+
+Both rows are of the present netlist (the synthesized netlist of run 17, 84,898
+cells), counted with ``make added-cells``. Setup is at SS and hold at FF, from
+``signoff run signoff/tlas.toml --only slack,electrical``, and electrical
+passed in both. Freeing HB3xp67 and HB4xp67 alone gave fewer buffers (7,873)
+but more area (712.4 um2) on a layout with the scan change below.
+
+Running the flops of each clock gate together in the scan chains cut the hold
+buffers to 8,585 (659.7 um2) on a layout of commit 9c1ec2b, with 1,942 on scan
+inputs against 6,182. Sign-off then failed setup at SS by 9.8 ps on the
+l1_rsp_data paths, where u_l1_port.capture_data[54] had 39.0 ps of hold
+slack. The stages
+choose the reference register of the port delays before wires are estimated
+or extracted, and sign-off chooses it on the extracted tree. Reading the
+constraints again on the wires of each stage (commit 06fff13) brought the
+setup slack of the eco stage close to sign-off (-21.5 against -18.2 ps) and
+cut the hold buffers to 8,214 (631.5 um2), but sign-off still failed setup
+from trv_cmd_valid, so neither change is part of the flow yet.
+
 Flop arrays
 ~~~~~~~~~~~
 
