@@ -1781,8 +1781,12 @@ delay cells (commit 04d5047)  11,668  883.0      16,810.8    +6.8     +6.3
 Both rows are of the present netlist (the synthesized netlist of run 17, 84,898
 cells), counted with ``make added-cells``. Setup is at SS and hold at FF, from
 ``signoff run signoff/tlas.toml --only slack,electrical``, and electrical
-passed in both. Freeing HB3xp67 and HB4xp67 alone gave fewer buffers (7,873)
-but more area (712.4 um2) on a layout with the scan change below.
+passed in both. The DRC deck of the sign-off (``--only drc``) found no
+violation on the GDS of commit 04d5047 in its default 131 of the 651 windows,
+and its unjudged markers fall in the same 14 rules as those of sign-off 9
+(122,763 against 122,463). The other 520 windows were not drawn. Freeing
+HB3xp67 and HB4xp67 alone gave fewer buffers (7,873) but more area (712.4 um2)
+on a layout with the scan change below.
 
 Running the flops of each clock gate together in the scan chains cut the hold
 buffers to 8,585 (659.7 um2) on a layout of commit 9c1ec2b, with 1,942 on scan
