@@ -502,12 +502,18 @@ readme-picture: $(BUILD)/$(README_STAGE).def flow/picture.tcl
 	  > $(LOGS)/readme_picture.log 2>&1
 	convert $(BUILD)/readme_full.png -resize 50% -colors 64 doc/images/tlas_$(subst 3_,,$(README_STAGE)).png
 
-# Region picture for the README: cells by region, macros outlined, no wires
+# Region picture: cells coloured by unit, macros outlined and labelled, no wires
+# The log lists where each unit's cells lie and the wire length by unit.
+PICTURE_DEF ?= $(BUILD)/$(README_STAGE).def
+PICTURE_OUT ?= doc/images/tlas_regions.png
+PICTURE_TITLE ?= $(notdir $(basename $(PICTURE_DEF))), drawn by make region-picture
+
 .PHONY: region-picture
-region-picture: $(BUILD)/$(README_STAGE).def flow/region_picture.py
+region-picture: $(PICTURE_DEF) flow/region_picture.py
 	@mkdir -p $(LOGS)
-	klayout -zz -r flow/region_picture.py -rd def=$(BUILD)/$(README_STAGE).def -rd out=doc/images/tlas_regions.png \
-	  > $(LOGS)/region_picture.log 2>&1
+	klayout -zz -r flow/region_picture.py -rd def=$(PICTURE_DEF) -rd out=$(PICTURE_OUT) -rd "title=$(PICTURE_TITLE)" \
+	  > $(LOGS)/region_picture.log 2>&1 || { tail -n 20 $(LOGS)/region_picture.log; exit 1; }
+	@grep "^region picture" $(LOGS)/region_picture.log
 
 # Static drop map from the ir folder of a sign-off run, with the layout's macros outlined
 IR_DIR ?= build/signoff/$(DESIGN)/ir
