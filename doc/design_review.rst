@@ -123,10 +123,12 @@ bench-slices`` makes outside the sign-off command. The protocol models pass.
        bus bits before the macros' M5 straps, and the 3 um strips above and
        below stacked macros cannot hold 192 um2 of stage flops.
      - medium
-     - The bus runs in a corridor about 40 um wide on the west side of the
-       transform, with its stages in ordinary rows.
-     - ``make congestion`` on run 17 (none of the 43 overflowing global-route
-       cells lies in the corridor), and passthrough (latency exactly 2 cycles)
+     - The bus runs in a corridor about 40 um wide along the east edge,
+       behind the transform, with its stages in ordinary rows.
+     - ``make congestion`` on run 36 (9 of the 24 overflowing global-route
+       cells lie in the corridor, at the lower edge of the north stage
+       region, and the router ends clean), and passthrough (latency exactly
+       2 cycles)
    * - R11
      - The cell area left out scan (about 1,240 um2 for 17,000 flops) and the
        tree and ICGs (about 200 um2), so a 272 x 182 um outline would reach

@@ -1464,19 +1464,28 @@ Centre, about 90 um
    channel. The in-flight table, the command decode and the stack logic fill
    the channels between them.
 
-East, about 80 um, the transform
-   The broadcast register sits at the centre of the slice region, the slices
-   stand around it in two columns, and the east output register lies along the
-   east edge. The register port and scan pins are in the south-east corner.
+East, about 80 um, the transform and the pass-through corridor
+   The transform band joins the centre, and the corridor, 40 um wide, lies
+   along the east edge behind it. The slices stand one above the other in the
+   band, slice 0 to the north, with the broadcast register and the side queue
+   among them. The east output register lies along the east edge in the
+   corridor's rows, beside the BLAS pins. The register port and scan pins are
+   in the south-east corner.
 
 Pass-through corridor
-   The bus enters and leaves in the same x range, a corridor about 40 um wide
-   along the west side of the transform region, on M5 and M7. The first stage
-   is placed in the cell rows at the north edge and the second at the south
-   edge. The macro columns are not used for the bus. Over one 16.72 um column,
-   M5 and M7 offer 348 + 261 = 609 tracks for 528 bits before the macros' M5
-   supply straps, and the strips above and below stacked macros are only a few
-   microns high.
+   The bus enters and leaves in the same x range, the corridor along the east
+   edge, on M5 and M7. The first stage is placed in the cell rows at the north
+   edge and the second at the south edge. Between the stages the corridor's
+   rows hold the BLAS port and the east end of the slices, whose wires cross
+   the bus on M4 and M6. The macro columns are not used for the bus. Over one
+   16.72 um column, M5 and M7 offer 348 + 261 = 609 tracks for 528 bits before
+   the macros' M5 supply straps, and the strips above and below stacked macros
+   are only a few microns high.
+
+The L1 pins span the north edge from the middle of the node cache to the
+centre's east edge, over the L1 port's band, and stop short of the transform
+band. The traversal pins take the west edge, the BLAS pins the east edge
+above the south-east corner, and the placer orders each group along its edge.
 
 Width budget of the macro rows (channel widths are measured from macro edge to
 macro edge and include the 2 um halos):
@@ -1514,6 +1523,78 @@ The corridor's 40 um offer 833 M5 tracks (48 nm pitch) and 625 M7 tracks
 (64 nm pitch), 1,458 in all, so the 528 bits take 36% of them, about a third.
 Each stage of 528 flops (about 192 um2 with scan) fills a band about 5 um high
 across the corridor.
+
+Units by data flow
+~~~~~~~~~~~~~~~~~~
+
+The macros and pins set the regions, and the placer puts each unit's cells by
+their connections. The picture below is run 36 after the ECO, drawn by
+``make region-picture``, whose log gives the spread of every unit. In the table
+x and y are the medians of a unit's cells in um from the south-west corner,
+after the ECO.
+
+.. image:: images/tlas_regions_36.png
+   :alt: run 36 after the ECO, cells coloured by unit, the corridor along the
+         east edge and the slices in the band beside the centre
+
+====================  =============  =============  ==================================================
+unit                  run 17 x, y    run 36 x, y    why it is there
+====================  =============  =============  ==================================================
+node cache            53, 19         53, 17         node lookups and the 512-bit response use the west
+                                                    pins, and the data macros fill the west region
+miss trackers         117, 53        117, 54        between the node cache and the instance row,
+                                                    whose macros they fill
+L1 port               118, 190       117, 190       the band under the L1 pins, where fills leave for
+                                                    both caches and the stack
+ray table             243, 82        212, 165       between the save macro, the L1 band and the
+                                                    transform band, north of the centre's macros
+ray stack             263, 93        178, 163       beside its two macros and the L1 band
+instance cache        203, 58        209, 56        east of and above the instance row, toward the
+                                                    issue slots
+transform             240, 113       238, 109       among the slices, which its broadcast register
+                                                    feeds
+slices 0, 1, 2        188 to 263,    253 to 263,    one above the other in the band, feeding the east
+                      157 to 174     80 to 157      output register
+BLAS port             296, 141       296, 127       along the east edge at its pins
+register port         282, 42        273, 44        at its pins in the south-east corner
+pass-through          238, 15        279, 15        the stage regions at the corridor's ends
+====================  =============  =============  ==================================================
+
+In run 17 the corridor lay between the centre and a transform band 41.5 um
+wide. The ray table and the ray stack's per-ray tables filled the corridor and
+the band's south half, the slices went north of the centre's macros, and the
+instance result and the world ray crossed the corridor to reach them. With the
+corridor along the east edge, the slices sit beside the centre and the BLAS
+pins, and the ray table and stack logic move north of their macros. The L1
+pins no longer reach over the transform band. A trial with the new corridor
+and the old L1 span placed 21,900 um more wire than run 36 and ended with
+2,462 more hold buffers (run 36). The figures on the run 17 netlist:
+
+==========================================  ============  ============
+figure                                      run 17        run 36
+==========================================  ============  ============
+placed wire after legalization (um)         1,016,285     996,681
+setup WNS after placement (ps)              -132.7        +21.2
+setup WNS after the clock tree (ps)         -76.9         +7.2
+hold buffers after the clock tree           10,511        9,520
+clock insertion after the tree (ps)         408.8-499.4   348.5-443.9
+global-route overflow (tracks)              43            28
+routed wire (um)                            1,135,772     1,120,172
+vias                                        1,194,760     1,152,414
+setup, stall and hold WNS after the ECO     +2.9, +12.8,  +16.4, +46.7,
+(ps)                                        +11.2         +11.0
+cells and cell area after the ECO (um2)     114,169,      113,145,
+                                            17,179.8      17,090.6
+==========================================  ============  ============
+
+The script places the macros by the same rules on any outline, so a smaller
+outline narrows only the transform band, by the width that the core loses.
+With the run 17 cells on a die 6% smaller (292.41 x 194.94 um, 65.3% at the
+floorplan) the band is 32.6 um. That layout routed with 1.2% less wire and
+290 um2 less cell area than the old floorplan on the same die, but missed
+setup by 32.3 ps after the ECO, on the path from the core reset synchronizer
+to the port valids, whose launch clock came 86 ps after the mean. The old
+floorplan met it there by 0.4 ps (run 36).
 
 Macro rules
 ~~~~~~~~~~~

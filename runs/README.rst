@@ -80,6 +80,8 @@ below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 35  | 345b49b| 3       | 114359| ECO     | -13.3  | +0.3   | 10.0   | 30       | 0     | 17126.1  | 65.8  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 36  | cb2cac4| 3       | 113145| ECO     | +16.4  | +46.7  | 11.0   | 28       | 0     | 17090.6  | 65.7  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
@@ -198,6 +200,13 @@ ran out of memory. Run 35 repeats run 32's route and ECO stages with the
 router's report by layer and writes the same DEF byte for byte. The ir check
 ran on runs 29 and 32, and the slack, grid and routing checks on run 32.
 
+Run 36 is the floorplan with the pass-through corridor along the east edge,
+on the netlist of run 17 (commit cb2cac4 holds its flow). It routes with 1.4%
+less wire and 3.5% fewer vias than run 17, and ends the ECO with +16.4 ps of
+setup and 89 um2 less cell area. Its record also gives the forms that were
+tried and dropped, and both floorplans on a die 5.8% smaller, where run 36's
+floorplan missed setup by 32.3 ps.
+
 Records
 -------
 
@@ -237,3 +246,6 @@ Records
   28).
 * `29_power_grid.rst`: the power grid of release 1.1, where the static drop
   peaked and why, and the grids of runs 29 to 35.
+* `36_floorplan_by_data_flow.rst`: where each unit's cells went in run 17,
+  the corridor moved to the east edge, and the floorplan on a smaller die
+  (run 36).
