@@ -32,10 +32,9 @@ categories = [
     ("control", "stall, reset synchronizers, top", "#000000"),
     ("clock", "clock tree and clock gates", "#00d0d0"),
     ("hold", "hold buffers", "#b8b8b8"),
-    ("repair", "repair and port buffers", "#707070"),
+    ("repair", "timing repair cells and port buffers", "#707070"),
     ("unknown", "not attributed", "#ff00ff"),
 ]
-colours = {key: colour for key, _, colour in categories}
 
 units_by_prefix = {
     "u_node_cache": "node",
@@ -52,7 +51,7 @@ buffer_prefixes = [
     ("clkbuf", "clock"), ("clockgate", "clock"), ("hold", "hold"),
     ("rebuffer", "repair"), ("load_slew", "repair"), ("remap", "repair"), ("split", "repair"),
     ("wire", "repair"), ("gate_clone", "repair"), ("input", "repair"), ("output", "repair"),
-    ("scan_out_buffer", "repair"), ("scan_lockup", "repair"),
+    ("scan_out_buffer", "repair"), ("scan_lockup", "control"),
 ]
 
 
