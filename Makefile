@@ -505,7 +505,8 @@ readme-picture: $(BUILD)/$(README_STAGE).def flow/picture.tcl
 # Region picture: cells coloured by unit, macros outlined and labelled, no wires
 # The log lists where each unit's cells lie and the wire length by unit.
 PICTURE_DEF ?= $(BUILD)/$(README_STAGE).def
-PICTURE_OUT ?= doc/images/tlas_regions.png
+# The committed pictures are drawn with PICTURE_OUT=doc/images/NAME.png
+PICTURE_OUT ?= $(BUILD)/regions.png
 PICTURE_TITLE ?= $(notdir $(basename $(PICTURE_DEF))), drawn by make region-picture
 
 .PHONY: region-picture

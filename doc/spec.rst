@@ -1529,7 +1529,8 @@ Units by data flow
 
 The macros and pins set the regions, and the placer puts each unit's cells by
 their connections. The picture below is run 36 after the ECO, drawn by
-``make region-picture``, whose log gives the spread of every unit. In the table
+``make region-picture PICTURE_OUT=doc/images/tlas_regions_36.png``, whose log
+gives the spread of every unit. In the table
 x and y are the medians of a unit's cells in um from the south-west corner,
 after the ECO.
 
@@ -1581,20 +1582,28 @@ clock insertion after the tree (ps)         408.8-499.4   348.5-443.9
 global-route overflow (tracks)              43            28
 routed wire (um)                            1,135,772     1,120,172
 vias                                        1,194,760     1,152,414
-setup, stall and hold WNS after the ECO     +2.9, +12.8,  +16.4, +46.7,
-(ps)                                        +11.2         +11.0
+setup, stall and hold after the ECO (ps)    +2.9, +12.8,  +16.4, +46.7,
+                                            +11.2         +11.0
 cells and cell area after the ECO (um2)     114,169,      113,145,
                                             17,179.8      17,090.6
+sign-off setup at SS and hold at FF (ps)    +11.0, +7.5   +24.1, +6.7
+sign-off power at the workload (mW)         227.87        225.74
+sign-off static drop VDD, VSS (%)           2.73, 2.74    2.73, 2.74
 ==========================================  ============  ============
+
+The sign-off figures of run 17 are those of sign-off 9, and those of run 36
+come from a sign-off run of the slack, electrical, power and IR checks alone.
+The clock tree gives 1.7 mW of the 2.1 mW saved.
 
 The script places the macros by the same rules on any outline, so a smaller
 outline narrows only the transform band, by the width that the core loses.
-With the run 17 cells on a die 6% smaller (292.41 x 194.94 um, 65.3% at the
-floorplan) the band is 32.6 um. That layout routed with 1.2% less wire and
-290 um2 less cell area than the old floorplan on the same die, but missed
-setup by 32.3 ps after the ECO, on the path from the core reset synchronizer
-to the port valids, whose launch clock came 86 ps after the mean. The old
-floorplan met it there by 0.4 ps (run 36).
+With the run 17 cells on dies 2.9% and 5.8% smaller (starting utilization 64%
+and 66%) the band is 37.1 and 32.6 um. On both dies this floorplan routed
+with less wire (0.5% and 1.2%) and ended with less cell area (185 and 290
+um2) than the old one, but setup after the ECO met on one die and missed on
+the other for each of them, by up to 32.3 ps, each time on the paths from the
+core reset synchronizer to the port valids. Run the 1.1 netlist through the
+flow before you take its outline (run 36).
 
 Macro rules
 ~~~~~~~~~~~

@@ -7,13 +7,13 @@ from collections import Counter, defaultdict, deque
 
 import pya
 
-# Inputs given with -rd
+# Take the inputs given with -rd
 def_file = globals()["def"]
 out_file = globals()["out"]
 title = globals().get("title", "")
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
-# Legend entries: key, label, colour
+# Name the units: key, legend label, colour
 categories = [
     ("node", "node cache", "#1f4e9c"),
     ("instance", "instance cache", "#56b4e9"),
@@ -55,7 +55,7 @@ buffer_prefixes = [
 ]
 
 
-# Unit of a cell from its instance name, or None for logic that synthesis named alone
+# Find a cell's unit from its instance name, or None for logic that synthesis named alone
 def unit_of(name):
     match = re.match(r"u_transform\.g_slice\[(\d+)\]", name)
     if match:
@@ -75,7 +75,7 @@ def unit_of(name):
     return None
 
 
-# Macro label by role, two short lines that fit a 16.72 um column
+# Label a macro by role, in two short lines that fit a 16.72 um column
 def macro_label(name):
     match = re.search(r"g_way\[(\d+)\]\.g_slice\[(\d+)\]", name)
     if name.startswith("u_node_cache") and match:
@@ -331,7 +331,7 @@ for name, (master, x, y, orient) in components.items():
         continue
     top.shapes(layers[category[name]]).insert(box)
 
-# Legend to the east of the die, one swatch a unit
+# Draw the legend east of the die, one swatch a unit
 legend_x = die[2] + 8
 legend_y = die[3] - 6
 step = 9.0
