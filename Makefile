@@ -156,6 +156,42 @@ sdc-readback:
 	if [ $$failed != 0 ]; then echo "FAIL sdc-readback"; exit 1; fi
 	@echo "sdc-readback PASS"
 
+# Time the routed block with the hand-off SPEF and with the sign-off's own
+# extraction, one corner a session (setup at SS, hold at FF), and compare the
+# slacks of the worst endpoints, path groups and port groups
+# SPEF_CORRELATION_BUILD can point at another build's routed layout and views,
+# and SPEF_CORRELATION_SIGNOFF at the parasitics folder of a sign-off run on it.
+SPEF_CORRELATION_BUILD ?= $(BUILD)
+SPEF_CORRELATION_HANDOFF ?= $(SPEF_CORRELATION_BUILD)/views/$(DESIGN).spef
+SPEF_CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)/parasitics
+SPEF_CORRELATION_DIR ?= $(BUILD)/spef_correlation
+SPEF_CORRELATION_CORNERS ?= SS FF
+SPEF_CORRELATION_ENDPOINTS ?= 200
+
+.PHONY: spef-correlation
+spef-correlation: LAYOUT_THREADS = 4
+spef-correlation:
+	@mkdir -p $(SPEF_CORRELATION_DIR)
+	@failed=0; for corner in $(SPEF_CORRELATION_CORNERS); do \
+	  for side in signoff handoff; do \
+	    if [ $$side = signoff ]; then spef=$(SPEF_CORRELATION_SIGNOFF)/$$corner.spef; else spef=$(SPEF_CORRELATION_HANDOFF); fi; \
+	    log=$(SPEF_CORRELATION_DIR)/$${corner}_$$side.log; \
+	    echo "spef-correlation: $$corner with $$spef, log $$log"; \
+	    SPEF_CORRELATION_CORNER=$$corner SPEF_CORRELATION_SIDE=$$side SPEF_CORRELATION_SPEF=$$spef \
+	    SPEF_CORRELATION_BUILD=$(SPEF_CORRELATION_BUILD) SPEF_CORRELATION_DIR=$(SPEF_CORRELATION_DIR) \
+	    SPEF_CORRELATION_ENDPOINTS=$(SPEF_CORRELATION_ENDPOINTS) \
+	      $(call layout,flow/spef_correlation.tcl,$$log) > /dev/null; status=$$?; \
+	    grep -E "^FAIL" $$log || { [ $$status = 0 ] || echo "FAIL spef-correlation: $$corner ($$side): exit $$status, see $$log"; }; \
+	    [ $$status = 0 ] || { failed=1; break; }; \
+	  done; \
+	  [ $$status = 0 ] || continue; \
+	  grep -q "^spef-correlation: $$corner within" $(SPEF_CORRELATION_DIR)/$${corner}_handoff.log \
+	    || { echo "FAIL spef-correlation: $$corner: no comparison in $(SPEF_CORRELATION_DIR)/$${corner}_handoff.log"; failed=1; continue; }; \
+	  sed -n "s/^spef-correlation: $$corner //p" $(SPEF_CORRELATION_DIR)/$${corner}_handoff.log; \
+	done; \
+	if [ $$failed != 0 ]; then echo "FAIL spef-correlation"; exit 1; fi
+	@echo "spef-correlation PASS: tables in $(SPEF_CORRELATION_DIR)"
+
 # A stem of ss or ff is the function mode, shift_ss or shift_ff the shift mode
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(call stamps,$(BUILD)/5_eco.odb $(FUNC_SDC) $(FLOW_COMMON) flow/timing_model.tcl)
 	@mkdir -p $(LOGS)
