@@ -367,8 +367,9 @@ signoff:
 	  step equiv $(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST); \
 	  step readback $(MAKE) readback; \
 	  step sdc-readback $(MAKE) sdc-readback; \
+	  step spef-correlation $(MAKE) spef-correlation; \
 	else \
-	  skipped sign-off scan-sim targets shift-ports check-floorplan equiv readback sdc-readback; \
+	  skipped sign-off scan-sim targets shift-ports check-floorplan equiv readback sdc-readback spef-correlation; \
 	fi; \
 	step xprop $(MAKE) xprop; \
 	step bench-rates $(MAKE) bench-rates; \
