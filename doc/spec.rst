@@ -2094,18 +2094,68 @@ inferred) with 13,987 of the 22,926 flops behind them (61%, against 8,782 and
 already in). The new gates' enables have at least 80.8 ps of slack in the
 synthesis netlist timing.
 
+The flop arrays left out above were then resized, after which synthesis at 3
+slices gave 591 clock gates over 13,987 of 22,195 flops (63.0%), 74,979 cells
+and 11,892.7 um2. A second round gates them and the remaining enable registers
+of 16 bits or more in the same way, with 44 more gates over 2,800 bits. The
+table below lists them, with the enable activity of the same workload run
+(9,897 cycles, ``make gate-activity``). The rows from the fill line to the
+fill request address are in the miss trackers of both caches, and their
+activity gives the node cache first.
+
+=============================================  =====  =====  ==========================================  =======
+register group                                 gates  bits   enable source                               enabled
+=============================================  =====  =====  ==========================================  =======
+L1 request address, tag and byte enables       1      110    arbiter accept                              1.3%
+L1 request data and half (``u_l1_port``)       2      257    arbiter accept of a spill                   0.3%
+fill line and engine index (``g_data``)        8      1,088  engine load of a matched fill               0.8, 0.4%
+fill line index (``g_fill``)                   12     384    park into this free fill                    0.1 to 0.8%, 0.2%
+parked rays and fills (``u_queue_gate``)       2      136    park or reserved slot                       2.1, 0.9%
+address operands (``u_operand_gate``)          2      151    request move or address step                2.7, 1.4%
+address sum (``u_sum_gate``)                   2      72     address step                                2.1, 1.1%
+fill request address (``u_request_gate``)      2      77     request finish                              0.8, 0.4%
+lookup queue entries (``u_ray_table``)         8      304    entry at the write pointer, queue not full  1.8 to 28.3%
+stack command queue (``u_ray_stack.g_entry``)  2      78     entry at the write pointer, queue not full  21.9 to 69.2%
+stack second stage (``u_second_gate``)         1      58     not stalled                                 96.0%
+stack response (``u_response_gate``)           1      40     second stage valid                          12.9%
+refill address (``u_refill_gate``)             1      45     refill waiting for its acknowledge          0.1%
+all second-round gates                         44     2,800
+=============================================  =====  =====  ==========================================  =======
+
+Three enables come from the L1 port's arbitration in their own cycle: the
+request's accept, and in each miss tracker the request move and finish,
+which take the port's ready. That decode reads only flops (the free tags, the
+arbiter state and the clients' request valids), and it is not moved a cycle
+earlier, because that would need each client's next request valid. The fill
+index gate takes the park alone, and a join keeps the old index through the
+data input. The allocation itself also waits for the join, which comes
+through the fill compare and the invalidate. Taken as the enable, it left
+-3.1 ps at the instance cache's first fill in the synthesis netlist timing of
+the first version of this round.
+
+Synthesis at 3 slices now gives 635 clock gates with 16,787 of the 22,195
+flops behind them (75.6%), 72,272 cells and 11,579.7 um2 of standard cells
+before scan. The second round's enables have at least 45.7 ps of slack in
+the synthesis netlist timing. The layout estimate of synthesis still misses
+the clock on the output path from ``req_data_high_q`` to ``l1_req_data``, by
+15 ps (24 ps before the second round, on ``l1_req_valid``).
+
 The following registers still have an enable without a gate, for the reasons
 given:
 
-* The L1 request data, the miss trackers' fill data and fill tables, the
-  lookup queue, the matrix, root and instance ID fields of the issue slots and
-  the instance result entries (about 4,700 bits) are left to the resizing of
-  the flop arrays, which changes their widths and depths.
-* The valid and LRU bits of the caches (1,024 bits) and the response status
-  of the ray table (192 bits) are written one bit or one ray at a time, so a
-  gate per entry would carry one to three bits.
-* The miss trackers' queue and address registers are left with the rest of
-  the miss tracker, whose fill tables are being resized.
-* The L1 port's request address, tag, client and byte enables load on the
-  arbiter's accept, which is decoded from the four clients' request valids in
-  the same cycle. The decode has not been moved a cycle earlier.
+* The matrix, root and instance ID fields of the issue slots and the instance
+  result entries (1,948 bits) are left to the change of their structure.
+* The valid and LRU bits of the caches (1,024 bits), the response status and
+  counting flags of the ray table (192 bits) and the node cache's outstanding
+  flags (64 bits) are written one bit or one ray at a time, so a gate per
+  entry would carry one to three bits.
+* The fill L1 tags (2 bits a fill), the spill tag rays (6 bits a tag) and the
+  parked lookups' engine flags (8 bits a cache) are too narrow for a gate of
+  their own.
+* The register block's held access fields (39 bits) are clocked by
+  ``reg_clk`` and load on the start of an access, which is decoded from the
+  ``reg_req`` pin in the same cycle.
+* The ray stack's per-ray spill flags (64 bits) load in every unstalled cycle
+  and can take a gate on the stall alone. Such a gate has been synthesized
+  but not yet run through the testbench and the equivalence check, so the
+  flags are not gated yet.
