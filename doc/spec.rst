@@ -2143,8 +2143,6 @@ the clock on the output path from ``req_data_high_q`` to ``l1_req_data``, by
 The following registers still have an enable without a gate, for the reasons
 given:
 
-* The matrix, root and instance ID fields of the issue slots and the instance
-  result entries (1,948 bits) are left to the change of their structure.
 * The valid and LRU bits of the caches (1,024 bits), the response status and
   counting flags of the ray table (192 bits) and the node cache's outstanding
   flags (64 bits) are written one bit or one ray at a time, so a gate per
@@ -2159,3 +2157,21 @@ given:
   and can take a gate on the stall alone. Such a gate has been synthesized
   but not yet run through the testbench and the equivalence check, so the
   flags are not gated yet.
+
+The matrix, BLAS root and instance ID of each issue slot (480 bits) and each
+instance result entry (494 bits) are now gated as well, with four gates to a
+slot or an entry (``u_ray_table.g_slot_side``,
+``u_instance_cache.g_result``). A free slot loads while the result port's
+valid is high, and the load in the cycle of the take is the one that stays.
+That valid decodes the instance cache's result count, and a result entry
+loads on a push to its tail, which decodes the stage 3 operation and hit and
+the queue's head and count, so neither enable had to move a cycle earlier.
+The slot's ray ID, flags and cull bit (9 bits) keep their hold multiplexer.
+Synthesis at 3 slices then gives 607 clock gates (257 instantiated) with
+15,935 of the 22,195 flops behind them (71.8%, against 13,987 and 63.0%
+before), 71,787 cells and 11,581.6 um2 (against 74,979 and 11,892.7). The new
+enables have at least 93.9 ps of slack in the synthesis netlist timing, and
+each is high in 4.8% of the workload run's 9,897 cycles at 3 slices
+(``make gate-activity``). Above 7 slices the four result entries take 16
+gates, and synthesis at 9 slices gives the 24 new enables at least 54.5 ps of
+slack.
