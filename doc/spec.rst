@@ -2167,10 +2167,12 @@ That valid decodes the instance cache's result count, and a result entry
 loads on a push to its tail, which decodes the stage 3 operation and hit and
 the queue's head and count, so neither enable had to move a cycle earlier.
 The slot's ray ID, flags and cull bit (9 bits) keep their hold multiplexer.
-Synthesis at 3 slices then gives 607 clock gates (257 instantiated) with
-15,935 of the 22,195 flops behind them (71.8%, against 13,987 and 63.0%
-before), 71,787 cells and 11,581.6 um2 (against 74,979 and 11,892.7). The new
-enables have at least 93.9 ps of slack in the synthesis netlist timing, and
+Alone, on top of the structure changes, this gave 607 clock gates with
+15,935 of the 22,195 flops behind them (71.8%, against 63.0% before). With the
+second round above, synthesis of the frozen RTL at 3 slices gives 651 clock
+gates with 18,735 of the 22,195 flops behind them (84%), and 68,422 standard
+cells of 11,258.0 um2, against 84,898 cells of 12,949.2 um2 and 38% for
+release 1.0.1 (``make unit-sizes``). The new enables have at least 93.9 ps of slack in the synthesis netlist timing, and
 each is high in 4.8% of the workload run's 9,897 cycles at 3 slices
 (``make gate-activity``). Above 7 slices the four result entries take 16
 gates, and synthesis at 9 slices gives the 24 new enables at least 54.5 ps of
