@@ -3,6 +3,20 @@ include = "signoff/tlas.limits.toml"
 design = "design.json"
 patience = 4
 
+# release 1.1 targets: power, standard-cell area and a static drop under the
+# specification's 3%, so that the parent's grid keeps 1% of the supply
+[[goal]]
+figure = "power_mw"
+max = 205
+
+[[goal]]
+figure = "cell_area_um2"
+max = 16000
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
+
 [files]
 synth = "build/tlas/synth.v"
 def = "build/tlas/5_eco.def"
