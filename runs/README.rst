@@ -82,6 +82,16 @@ below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 36  | cb2cac4| 3       | 113145| ECO     | +16.4  | +46.7  | 11.0   | 28       | 0     | 17090.6  | 65.7  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 37  | b6f9b6c| 3       | 95790 | ECO     | +1.4   | +38.4  | 11.3   | 19       | 0     | 15325.9  | 64.6  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 38  | b6f9b6c| 3       | 97139 | ECO     | +1.9   | +26.4  | 10.3   | 25       | 0     | 15462.2  | 64.8  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 39  | b6f9b6c| 3       | 95941 | ECO     | +6.8   | +44.2  | 12.0   | 15       | 0     | 15315.3  | 64.6  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 40  | 3fa5991| 3       | 89623 | ECO     | +0.4   | +33.5  | 10.4   | 22       | 0     | 14753.6  | 64.8  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 41  | ebdd143| 3       | 89710 | ECO     | +1.2   | +7.8   | 10.4   | 22       | 0     | 14765.5  | 64.9  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
@@ -206,6 +216,16 @@ less wire and 3.5% fewer vias than run 17, and ends the ECO with +16.4 ps of
 setup and 89 um2 less cell area. Its record also gives the forms that were
 tried and dropped, and both floorplans on a die 5.8% smaller, where run 36's
 floorplan missed setup by 32.3 ps.
+
+Runs 37 to 41 lay out the RTL of release 1.1 with the flow of that release.
+Runs 37 to 39 take the RTL with the first round of clock gating and the
+structure changes, at commit b6f9b6c, which holds the new power grid, the
+delay-cell hold repair, the scan order by clock gate, the constraints read
+again on each stage's wires and the floorplan of run 36. Run 37 keeps the
+clock tree's settings, run 38 aims the leaves at a 55 ps slew and run 39 at
+45 ps with a skew bound of 45 ps, which commit ff798e2 takes. Run 40 is the
+frozen RTL of commit 3fa5991 with that flow, and run 41 is run 40 with the
+ECO stage of commit ebdd143, which aims setup repair at 5 ps.
 
 Records
 -------
