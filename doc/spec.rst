@@ -776,6 +776,25 @@ all 17 macros                                         64.48                     
 
 Before the change every unstalled cycle gave an edge (9,515 of the 9,891).
 
+The sign-off's power check gives each macro's Liberty power at the workload's
+activity on the routed layouts, in its per-instance table (mW a macro, before
+the specification's full-rate figure that ``power.macro_mw`` adds):
+
+======================================  =================  ==================
+macro                                   sign-off 9,        the sign-off's
+                                        run 17             power check,
+                                                           run 41
+======================================  =================  ==================
+node data, way 0 (4 macros, each)       3.975              0.932
+node data, way 1 (4 macros, each)       3.958              0.882
+node tags (2 macros, each)              3.942              0.896
+instance data (4 macros, each)          3.976              0.542
+instance tag                            3.942              0.524
+world-ray save                          4.027              0.922
+short stacks                            4.175              1.271
+all 17 macros                           67.66              13.93
+======================================  =================  ==================
+
 ``tlas_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``)
 instantiates the kit's ``ICGx1_ASAP7_75t_R`` (pins ``GCLK``, ``ENA``, ``SE``,
 ``CLK``) or a stronger ICG of the kit. ``test_enable`` is tied to 0 in RTL,
@@ -1100,8 +1119,31 @@ the flops, so a branch of their own would not shorten the tree. Shallower
 trees (runs 24 to 27) came 19 to 83 ps earlier on the routed layout, and
 those of runs 25 and 27 drew 2.8 to 3.0 mW less in the clock group. The hold repair at global route
 added 1,000 to 1,680 more buffers to each of them than to run 17, and three
-of the four missed setup on ``l1_req_valid``, so the flow keeps the bound and
-the libraries' slew aim.
+of the four missed setup on ``l1_req_valid``, so release 1.0.1 kept the bound
+and the libraries' slew aim.
+
+Release 1.1 bounds the skew at 45 ps and aims the leaves at a 45 ps slew at SS
+(``flow/cts.tcl``). With the delay-cell hold repair and the scan order by clock
+gate, the shallower tree no longer costs hold buffers: on the release 1.1
+netlist it took the clock tree stage's latency from 376.8 to 465.4 ps down to
+335.9 to 440.0 ps, with 260 fewer hold buffers after the tree, and the ECO
+ended 5.4 ps better in setup (runs 37 and 39). The figures of run 41, the
+release 1.1 layout, by the same script:
+
+=========================  ======  ===========  =========================
+sinks                      count   cells on     insertion at SS (ps),
+                                   the way      min / mean / max
+=========================  ======  ===========  =========================
+flops behind clock gates   18,704  7 to 9       391.2 / 423.4 / 452.6
+ungated flops              3,412   6 or 7       397.4 / 417.9 / 442.7
+macros                     17      7 or 8       389.0 / 398.7 / 418.5
+``reg_clk`` flops          80      2 or 3       108.5 / 118.2 / 130.3
+=========================  ======  ===========  =========================
+
+The tree has 1,565 buffers on ``clk`` (22 ``BUFx24``, 206 ``BUFx12``, 621
+``BUFx8`` and 716 ``BUFx4``, 239.4 um2) and 651 clock gates, and 58,456 um of
+routed clock wire. On the latest path the eight cells take 390.7 ps and the
+wires 61.9 ps.
 
 
 Ports
