@@ -244,6 +244,13 @@ clock-tree: $(if $(CLOCK_DB),$(CLOCK_DB),$(BUILD)/$(CLOCK_STAGE).odb)
 layer-use: $(BUILD)/5_eco.def
 	python3 flow/layer_use.py --def $(BUILD)/5_eco.def
 
+# Pins by interface, edge and layer from the abstract, rewritten into the integration notes
+PIN_TABLE_LEF ?= $(VIEWS)/$(DESIGN).lef
+
+.PHONY: pin-table
+pin-table:
+	python3 flow/pin_table.py --lef $(PIN_TABLE_LEF) --doc doc/integration.rst
+
 # Cells, flops and area by unit of the synthesized netlist, into the specification
 .PHONY: unit-sizes
 unit-sizes:

@@ -2,16 +2,48 @@ Trapani-TLAS integration notes
 ==============================
 
 You place ``tlas`` once per SM as a hard macro. This page lists what the SM
-integration needs beyond the interface document. Figures that rest on a layout
-run name it. The views below were built from run 17, whose layout passed the
-whole sign-off with the release bars (sign-offs 7 and 9).
+integration needs beyond the interface document. The views below are those of
+release 1.1, built from run 41, which is the RTL of commit 3fa5991 laid out by
+the flow of commit ebdd143. Every figure names the run or check that made it,
+and each section says what changed against release 1.0.1 (run 17, sign-off 9).
+On run 41 the sign-off's slack, electrical, power, ir, placement and routing
+checks were run, called the sign-off's checks on run 41 below. The whole
+sign-off with the release bars has not been run on it (see Known limits).
+The six checks passed, with +1.96 ps of setup at SS and +10.05 ps of hold at
+FF. Their figures meet the three goals of release 1.1, although the goals
+check itself was not run: 147.6 mW against at most 205, 14,765.5 um2 of
+standard cells against at most 16,000, and a static drop of 1.67% against at
+most 2.0% a rail.
+
+Outline
+-------
+
+The outline is derived by the floorplan from the synthesized netlist's area at
+62% starting utilization, 1.5 times as wide as high, as the specification's
+section on the outline gives. Release 1.1 has fewer and smaller cells, so the
+die shrank by 4.8%.
+
+================  =================  ================  ===================
+item              run 41             run 17            read from
+================  =================  ================  ===================
+die               294.03 x 196.02    301.32 x 200.88   routed DEF
+                  um, 57,636 um2     um, 60,529 um2
+core              289.71 x 191.70    297.00 x 196.56   routed DEF rows
+                  um                 um
+starting          61.46%             61.47%            floorplan report
+utilization
+standard cells    89,710 cells,      114,169 cells,    ECO stage summary
+after the ECO     14,765.5 um2       17,179.8 um2
+================  =================  ================  ===================
+
+The core keeps 2.16 um to the die edge on every side. The 17 SRAM macros and
+their placement rules are as in release 1.0.1.
 
 Hand-off views
 --------------
 
-Every view is built from the signed-off routed database
-(``build/tlas/5_eco.odb``) into ``build/tlas/views/``, except the layout,
-which goes to ``build/tlas/``.
+Every view is built from the routed database (``build/tlas/5_eco.odb``) into
+``build/tlas/views/``, except the layout, which goes to ``build/tlas/``.
 
 =================== ================================ ============= ==========================================
 view                file                             made by       contents
@@ -45,10 +77,7 @@ corner. They hold resolved values and name no file. Each port delay counts
 from the clock pin of the register nearest the mean clock arrival, and that
 register differs between SS and FF, so use the file of the corner that you
 time. ``make check-sdc`` fails on a constraint file that names a path, sources
-a file or uses a Tcl variable, and ``make sdc-readback`` times the block with
-each file, the hand-off netlist and the SPEF, and fails where a slack of the
-block, a path group or a data port differs by more than 1 ps from the
-committed constraints (run 23). Cell names from synthesis contain a dollar sign
+a file or uses a Tcl variable. Cell names from synthesis contain a dollar sign
 inside braces (for example ``north_stage[119]$_DFF_P_``), which Tcl does not
 substitute.
 
@@ -66,48 +95,99 @@ bounded to the shift period and has no hold check, so these models carry no
 hold arcs at the ports.
 
 =================== ============= ================ =======================
-arc                 SS            FF               model
+arc, first table    run 41        run 17           model
+entry
 =================== ============= ================ =======================
-``clk`` to          550.0 ps      295.9 ps         ``tlas_ss.lib``,
-``blas_link_up``                                   ``tlas_ff.lib``
-(first table entry)
+``clk`` to          535.7 ps SS,  550.0 ps SS,     ``tlas_ss.lib``,
+``blas_link_up``    286.2 ps FF   295.9 ps FF      ``tlas_ff.lib``
 =================== ============= ================ =======================
+
+Read-back
+~~~~~~~~~
+
+Two checks read the views back as a parent team would. ``make readback``
+places the block in a small top with a register beside each port group and
+times it with the LEF and the timing models. ``make sdc-readback`` times the
+hand-off netlist with the hand-off SPEF and each SDC file, and fails where a
+slack of the block, a path group or one of the 3,619 data ports differs by
+more than 1 ps from the committed constraints on the routed database.
+
+=====================  =============================================  =======================
+check on run 41        result                                         release 1.0.1
+=====================  =============================================  =======================
+``make readback``      PASS at SS and FF, 20 checks a corner in func  PASS (run 20)
+                       mode and 2 in shift mode, smallest margin to
+                       the budget 71.6 ps (``tex_in_data``, setup,
+                       SS)
+``make sdc-readback``  PASS in both modes at SS and FF, the block,    PASS, every slack equal
+                       every path group and every port equal to the   (run 23, sign-off 9)
+                       committed constraints
+=====================  =============================================  =======================
+
+With the hand-off netlist, SPEF and SDC files, the block's worst slack in
+function mode is +1.98 ps for setup at SS and +10.42 ps for hold at FF
+(``make sdc-readback`` on run 41). Both sides of that check find the same 56
+drivers without parasitics and leave the same two ports unconstrained
+(``reg_addr[1:0]``, which the block never reads, since its registers are
+whole words).
 
 Pins and edges
 --------------
 
-The table below is read from the abstract (``views/tlas.lef``) of run 17.
-Positions are along the edge in um, from the south-west corner. Every pin is
-exactly on the outline, on the layer that the floorplan gave it.
+The table below is generated by ``make pin-table`` from the abstract
+(``views/tlas.lef``) of run 41. Positions are the pin centres along the edge
+in um, from the south-west corner. Every pin lies on the outline, on the layer
+that the floorplan gave it, and ``make views`` checks each against the routed
+DEF.
 
-=============================== ====== ===== ===== ===================
-interface                       edge   layer pins  position (um)
-=============================== ====== ===== ===== ===================
-``trv_*``                       west   M4    563   16.5 to 163.6
-                                       M6    403   16.5 to 163.7
-``l1_*``                        north  M5    670   55.1 to 217.5
-                                       M7    469   55.1 to 217.6
-``tex_in_data``                 north  M5    320   217.6 to 255.9
-                                       M7    208   217.7 to 255.9
-``tex_out_data``                south  M5    310   219.2 to 257.6
-                                       M7    218   219.3 to 257.6
-``blas_*``                      east   M4    211   87.1 to 172.5
-                                       M6    152   88.7 to 172.4
-``reg_*`` (with ``reg_clk``     east   M4    44    2.0 to 39.9
-and ``reg_rst_n``)                     M6    33    2.1 to 40.0
-``scan_en``, ``scan_in``,       east   M4    11    2.1 to 34.5
-``scan_out``                           M6    6     2.2 to 33.9
-``test_mode``                   east   M6    1     35.9
-``clk``                         south  M7    1     150.7
-``rst_n``                       south  M5    1     151.6
-=============================== ====== ===== ===== ===================
+.. Generated by flow/pin_table.py (make pin-table) from build/tlas/views/tlas.lef,
+.. sha256 5759345da236, 3621 signal pins. Do not edit the table.
 
-The pass-through bus enters and leaves in the same x range, so the neighbouring
-block's wires need no detour. The abstract obstructs M1 to M7 over the whole
-outline except the pins, each with the layer's spacing around it. M8 and M9
-are not obstructed. Their only shapes are the block's supply straps, which the
-abstract gives as the pins of ``VDD`` and ``VSS`` (horizontal on M8, vertical
-on M9), so you can route over the block on M8 and M9 between the straps.
+==============================================  =====  =====  ====  ==============
+interface                                       edge   layer  pins  position (um)
+==============================================  =====  =====  ====  ==============
+``trv_*``                                       west   M4     569   15.9 to 151.3
+                                                       M6     397   16.5 to 151.3
+``l1_*``                                        north  M5     650   55.1 to 217.5
+                                                       M7     489   55.1 to 217.6
+``tex_in_data``                                 north  M5     315   251.9 to 289.9
+                                                       M7     213   251.9 to 289.8
+``tex_out_data``                                south  M5     321   253.2 to 291.8
+                                                       M7     207   253.2 to 291.7
+``blas_*``                                      east   M4     224   52.5 to 172.0
+                                                       M6     139   52.6 to 172.0
+``reg_*`` (with ``reg_clk`` and ``reg_rst_n``)  east   M4     44    2.0 to 39.9
+                                                       M6     33    2.1 to 40.0
+``scan_en``, ``scan_in``, ``scan_out``          east   M4     7     2.1 to 34.6
+                                                       M6     10    2.2 to 34.4
+``test_mode``                                   east   M4     1     34.9
+``clk``                                         south  M7     1     147.0
+``rst_n``                                       south  M5     1     148.0
+==============================================  =====  =====  ====  ==============
+
+.. End of the generated pin table
+
+The pass-through corridor moved to the east edge in release 1.1, so
+``tex_in_data`` and ``tex_out_data`` now lie between 251.9 and 291.8 um,
+against 217.6 to 257.6 um in release 1.0.1. The bus still enters and leaves in
+the same x range, so the neighbouring block's wires need no detour. The L1
+pins keep their span of 55.1 to 217.6 um along the north edge, but the placer
+ordered them anew, and 1,134 of the 1,139 moved, by 13.9 um on average and up
+to 96.6 um. The BLAS pins now start at 52.5 um, the traversal pins end at
+151.3 um, and ``clk`` and ``rst_n`` moved 3.6 um west with the smaller die.
+Take every position from the new abstract, since almost no pin kept its
+place.
+
+The abstract obstructs M1 to M7 over the whole outline except the pins, each
+with the layer's spacing around it. M8 and M9 are not obstructed. Their only
+shapes are the block's supply straps, which the abstract gives as the pins of
+``VDD`` and ``VSS``, horizontal on M8 and vertical on M9, with the nets
+alternating. The M8 straps of release 1.1 are 1.4 um wide and stand 2.56 um
+apart (37 for VDD and 38 for VSS), against 1.6 um every 5.04 um in release
+1.0.1, so M8 leaves gaps of only 1.16 um between straps. The M9 straps are
+unchanged in pitch, 1.6 um wide every 5.04 um (28 for VDD and 29 for VSS), and
+leave gaps of 3.44 um. Route over the block on M9 between the straps, and
+expect little room on M8.
 
 Clocks and resets
 -----------------
@@ -123,20 +203,29 @@ registers by the mean insertion delay below. The timing models carry the
 block's tree as clock tree path arcs, so a top-level timing run that reads them
 sees the same delays.
 
-============================================ ============== ==============
-clock insertion delay of ``clk``             SS             FF
-============================================ ============== ==============
-mean arrival at the registers                406.7 ps       229.3 ps
-clock tree arcs of the timing models         378.1 to       211.7 to
-                                             428.1 ps       246.6 ps
-registers and macro clock pins, sign-off     409.7 to       226.8 to
-parasitics, derates off                      463.7 ps       263.1 ps
-============================================ ============== ==============
+============================================ ============== ============== ==============
+clock insertion delay of ``clk``             SS, run 41     FF, run 41     run 17, SS / FF
+============================================ ============== ============== ==============
+mean arrival at the registers                370.7 ps       208.6 ps       406.7 / 229.3
+clock tree arcs of the timing models         333.0 to       180.9 to       378.1 to 428.1 /
+                                             407.5 ps       235.4 ps       211.7 to 246.6
+registers and macro clock pins, sign-off     355.0 to       191.0 to       409.7 to 463.7 /
+parasitics, derates off                      436.7 ps       251.7 ps       226.8 to 263.1
+============================================ ============== ============== ==============
 
-The first two rows come from the timing model runs of run 20 and the third from
-the targets script on run 17 with the parasitics of sign-off 5. The latest
-arrivals are at the instance cache's data macros. ``reg_clk`` reaches its
-registers at a mean of 199.8 ps at SS and 115.0 ps at FF.
+The first two rows come from the timing model sessions of ``make views`` on
+run 41 (the rising arcs' first table entry), and the third from the targets
+script on run 41 with the parasitics of the sign-off's checks on run 41. The
+mean arrival is 36.0 ps earlier at SS than in release 1.0.1. The tree's
+leaves are now aimed at a 45 ps slew with a skew bound of 45 ps, which
+shortened the tree by 25 to 41 ps at the clock tree stage (runs 37 and 39).
+The spread over the registers and macro clock pins grew from 54.0 to 81.7 ps
+at SS. The earliest arrival is at
+the L1 port's line buffer and the latest at the ray table's issue slots, which
+release 1.1 put behind clock gates. ``reg_clk`` reaches its registers at a mean
+of 81.9 ps at SS and 46.2 ps at FF, against 199.8 and 115.0 ps in release
+1.0.1, and its model arcs span 72.7 to 95.4 ps at SS and 40.1 to 54.6 ps at
+FF.
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released inside the
 block. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at
@@ -149,26 +238,63 @@ the link rises. After power-up the outputs are defined only from the first
 Power
 -----
 
+On the testbench's workload at TT the block draws 147.6 mW in the sign-off's
+checks on run 41, against 227.9 mW in release 1.0.1 (sign-off 9). Release 1.1
+aimed at 205 mW at most.
+
+=======================================  ==========  ===========
+power (mW)                               run 41      sign-off 9
+=======================================  ==========  ===========
+macros, Liberty power at the workload    13.9        67.7
+macros, full-rate figures                88.0        88.0
+flops                                    20.0        35.3
+clock tree                               11.1        19.7
+other logic                              14.6        17.2
+total                                    147.6       227.9
+=======================================  ==========  ===========
+
+The sign-off's power settings add the specification's full-rate figure to each
+macro's Liberty power at the workload's activity: 6.0 mW for each of the twelve
+256x128 macros, 5.0 mW for each of the two 64x256 and 2.0 mW for each of the
+three 256x32, 88.0 mW in all. The sign-off reports the two macro rows together
+(101.9 mW in run 41). Release 1.1 gives a macro a clock edge only in a cycle
+that accesses it, so the Liberty part fell to a fifth, while the full-rate
+figures stay. Without them the block draws 59.6 mW.
+
 The specification's static drop limit is 3% of the supply on each rail for the
-whole chip, and in a hierarchy the drops of the levels add. The block was
-analysed with each rail fed at all of its M9 strap pins (29 for VDD, 30 for
-VSS) at the power of the testbench's workload, 227.9 mW at TT, and drops 2.73%
-on VDD and 2.74% on VSS (sign-off 7). That leaves your grid 0.26% of the
-supply, about 1.8 mV at 0.7 V, from the bumps to the block's M9 pins, so you must
-land the chip's straps on every M9 pin of the block and keep the bumps above
-it. If your grid cannot hold that, the block's grid must be widened, which
-needs a new layout run. The macros' power in that analysis is the
-specification's figure for each (6.0, 2.0 and 5.0 mW), because their views
-are typical only.
+whole chip, and in a hierarchy the drops of the levels add. The drop analysis
+draws the whole 147.6 mW, each macro with its Liberty power plus its full-rate
+figure, so the drop is conservative by the macros' Liberty part. Fed at all of
+its M9 strap pins (28 for VDD, 29 for VSS), the block drops 1.67% (11.7 mV) on
+VDD and 0.94% (6.6 mV) on VSS in the sign-off's checks on run 41, against
+2.73% and 2.74% in release 1.0.1.
+
+======================  =================  =================
+static drop             run 41             sign-off 9
+======================  =================  =================
+VDD                     1.67%, 11.7 mV     2.73%, 19.1 mV
+VSS                     0.94%, 6.6 mV      2.74%, 19.2 mV
+left to your grid       1.33% (9.3 mV)     0.26% (1.8 mV)
+======================  =================  =================
+
+The worst VDD pin is the output buffer of ``tex_out_data[77]`` in the
+south-east corner (291.6, 13.2 um), and the worst VSS pin a clock buffer at
+(48.8, 36.7 um). Release 1.1 holds the block to at most 2.0% a rail, so plan
+your grid, from the bumps to the block's M9 pins, for the 1.0% of the supply
+(7 mV at 0.7 V) that this target leaves rather than for the present 1.33%.
+Land the chip's straps on every M9 pin of the block.
 
 Test
 ----
 
 The block has 8 scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``,
-stitched by placement, 22,919 flops in chains of 2,864 and 2,865. The
-``reg_clk`` flops sit at the end of chain 7 behind a lockup latch. Every chain
-ends on a scan flop's inverting output, so a chain with an odd number of flops
-inverts its data.
+stitched by placement, with the flops of one clock gate next to each other.
+In run 41 they hold 22,189 flops in chains of 2,773 and 2,774, against 22,919
+flops in chains of 2,864 and 2,865 in run 17, as the scan chain file of each
+layout lists them. The 76 ``reg_clk`` flops sit at the end of chain 7 behind
+a lockup latch. Every chain ends on a scan flop's inverting output, so a
+chain with an odd number of flops inverts its data (chains 0, 2 and 5 in
+run 41).
 
 To shift, stop the clocks, set ``scan_en`` and ``test_mode`` to 1, hold
 ``rst_n`` and ``reg_rst_n`` deasserted, and run ``clk`` and ``reg_clk`` at
@@ -188,22 +314,24 @@ port                tester action                   time after the edge at the p
 =================== =============================== ===============================
 
 In shift mode the scan data ports keep their setup and hold checks against
-these windows. On run 17 with the sign-off parasitics the worst slack of the
-scan ports is setup +1,766.8 ps (``scan_in`` at SS) and hold +51.4 ps (``scan_out``
-at FF), from ``make shift-ports`` in sign-off 7. The derivation is in the specification's section
-on shift timing. The shift-mode models (``tlas_shift_ss.lib`` and
-``tlas_shift_ff.lib``) carry the scan ports' arcs against the shift clocks.
+these windows. On run 41 with the parasitics of the sign-off's checks on run
+41, ``make shift-ports`` gives a worst slack of +1,765.2 ps for setup
+(``scan_in[0]`` at SS) and +62.8 ps for hold (``scan_out[7]`` at FF), against
++1,766.8 and +51.4 ps in release 1.0.1 (sign-off 7). The derivation is in the
+specification's section on shift timing. The shift-mode models
+(``tlas_shift_ss.lib`` and ``tlas_shift_ff.lib``) carry the scan ports' arcs
+against the shift clocks.
 
 Estimates
 ---------
 
 The SRAM macros have typical timing views only. Sign-off derates their cells by
 10% at every corner, so every path into or out of a macro, and the insertion
-delay of the instance cache's data macros, is an estimate. Their power in the
-IR analysis is the specification's figure for each kind, and the power of the
-block (the bench's workload, from a simulation without delays) leaves out
-glitches. The read-back of the timing models uses the placement's wire
-estimate for the parent's side of each port.
+delay of the macros, is an estimate. Their power in the IR analysis adds the
+specification's full-rate figure for each kind to their Liberty power (see
+Power), and the power of the block (the bench's workload, from a simulation
+without delays) leaves out glitches. The read-back of the timing models uses
+the placement's wire estimate for the parent's side of each port.
 
 Known limits
 ------------
@@ -211,19 +339,41 @@ Known limits
 * The block is built at 3 slices, which the size rule of the specification
   gives, and reads 18 slice cycles per ray there and at 6 and 7 slices. Above
   7 slices the RTL has four instance result entries and two banks for the
-  world-ray save and the short stacks (19 macros); the workload, with one
-  instance hit per ray, then reads 18.086 at 8 slices and 18.264 at 9 (run
-  22), because each ray makes two transfers on the command channel and two on
-  its response channel, which at 9 slices is one on each in every cycle, and
-  the 64 ray IDs bound the rate over the round trip.
-* The SPEF is the layout flow's extraction. With it, and the SS constraints,
-  the worst setup slack of the block alone is -0.21 ps at ``l1_req_addr[13]``,
-  where the sign-off's own extraction gives +11.0 ps for the whole block (run
-  23). Allow for that difference in a flat timing run of the SM.
-* The sign-off's mutant check leaves one survivor, mutant 10, an inverted clock
-  into one clock gate of the transform's side queue, which no simulation
-  without delays can see.
-* The static drop of the block alone takes 2.74% of the 3% budget (see Power).
-* The sign-off's DRC draws 131 of the die's 651 windows a run. Eleven runs on the
-  signed-off GDS drew 467 windows, all clean, and the other 184 are unchecked
-  by the deck (``runs/21_drc_windows.rst``).
+  world-ray save and the short stacks (19 macros). With one instance hit per
+  ray the workload then reads 18.086 at 8 slices and 18.264 at 9 (run 22, and
+  the same with the RTL of release 1.1, whose figures are in the
+  specification's section on flop arrays), because each ray makes two
+  transfers on the command channel and two on its response channel, which at
+  9 slices is one on each in every cycle, and the 64 ray IDs bound the rate
+  over the round trip.
+* The SPEF is the layout flow's extraction. ``make spef-correlation`` times
+  run 41 on the committed constraints, once with it and once with the
+  parasitics of the sign-off's checks on run 41. Over the 207 worst setup
+  endpoints at SS the hand-off SPEF gives 4.95 ps more slack on average and up
+  to 10.32 ps more, and only 83 of them agree within 5 ps. Hold at FF agrees
+  within 2.21 ps at all 204 endpoints compared. Port paths move for a second
+  reason. Their budgets count from a reference register that each extraction
+  picks on its own wires, so a port's slack moves with the reference as well
+  as with the wires. With the sign-off's parasitics that session reads
+  -2.41 ps at ``l1_req_valid`` and -2.12 ps from ``tex_in_data[509]``, where
+  the sign-off's own slack check, which picks its reference again, passes with
+  +44.6 ps at ``l1_req_valid`` and +1.96 ps from ``tex_in_data[509]``, the
+  worst of the block. Allow about 10 ps of setup at SS for these differences
+  in a flat timing run of the SM. On run 17 with the parasitics of sign-off 9
+  the same comparison gave +3.52 ps on average and up to +18.42 ps.
+* The sign-off's mutant check on the frozen RTL of release 1.1 (commit
+  3fa5991) caught 28 of 30 mutants in the draw over all modules and 19 of 20
+  in control logic, within both bars. Three survive. Mutant 15 inverts the
+  clock into one clock gate of the transform's side queue, which no
+  simulation without delays can see. Mutant 9 changes a reset value of the
+  east stall copy that holds only while the core is in reset. Mutant 104 is
+  an equivalent load condition of the node cache's fill L1 tags.
+* The static drop of the block alone takes 1.67% of the 3% budget on VDD
+  (see Power).
+* Only six of the sign-off's checks have been run on run 41 (slack,
+  electrical, power, ir, placement and routing), and all six passed. DRC, LVS,
+  the gate-level runs, the equivalence of the routed netlist, the clock,
+  constraint and exception checks, the goals and the record have not, so the
+  views of release 1.1 are not yet signed off. The DRC windows of release
+  1.0.1 (467 of the 651 drawn, all clean) were drawn on the GDS of run 17
+  only.
