@@ -273,6 +273,71 @@ macro read closes at RVT only in a cycle of its own. Hold at FF on the macro
 inputs needs about one delay cell per pin.
 
 
+Review of the recovery plan
+---------------------------
+
+The plan of release 1.1 (power and area recovery at the same function and
+interface) was reviewed in the same way before its RTL changes. Its four
+faults are below. Their ids are those of that review, apart from the protocol
+rows P1 to P6 above. Each fix was made or the structure kept, and the last
+column names the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The miss tracker accepts a lookup only while held fills plus the
+       lookups in its three stages plus the one accepted now stay below its
+       table's size. With 4 fills in the node cache and none held, back-to-back
+       hits are accepted in cycles 0 to 3 and ready falls in cycle 4, so 64
+       hits take 79 cycles.
+     - high
+     - The node cache keeps 8 fills. The instance cache takes at most one
+       lookup every 2.5 cycles, and its result entries bound the lookups in
+       flight, so it has 4 fills up to 7 slices and 8 above.
+     - caches, the 64 hits in 64 cycles: passes. A copy with 4 node fills
+       failed with 64 hits accepted in 79 unstalled cycles.
+   * - P2
+     - Issuing from the instance result entries without the slots' copies
+       holds an entry from its acceptance until the slot issues, at least 7
+       cycles, so two entries give a hit every 3.5 cycles (21.0 slice cycles
+       per ray at 6 slices and 24.5 at 7).
+     - high
+     - The slots keep their copies. A trial that held the entry until the
+       issue, with three entries up to 7 slices and four above, read 18.000,
+       18.011, 18.580 and 18.944 at 6, 7, 8 and 9 slices.
+     - workload at 6 to 9 slices, ``make bench-rates``: passes with the
+       copies. The trial failed at 7, 8 and 9 slices.
+   * - P3
+     - A lookup queue of 8 fills once INSTANCEs wait for the transform, and
+       the full queue holds the command queue, RETIRE included. With 8 entries
+       the workload read 18.000 at 3 slices, but 18.383 at 4, 19.531 at 5,
+       20.824 at 6 and 21.457 at 7.
+     - medium
+     - The queue has 8 entries at 3 slices and 16 from 4 slices up. ``make
+       bench-rates``, a step of ``make signoff``, fails above 18.000, 18.000,
+       18.086 and 18.264 at 6, 7, 8 and 9 slices.
+     - ``make bench-rates``: passes. It failed at 9 slices (18.583) on a copy
+       with three instance result entries above 7 slices.
+   * - P4
+     - The plan reopened the RTL for the structures alone, while the macros'
+       Liberty power follows their clock and the ungated enables keep their
+       hold multiplexers. Without RTL changes the gated share stays near 43%.
+     - medium
+     - The RTL was reopened for macro access, clock gating and the
+       structures, one commit per item, and frozen again at commit 3fa5991
+       before the layout runs of the release.
+     - the size table's gated share, 84% of the flops at commit 3fa5991
+       against 38%, and the sign-off's power, 147.61 mW in sign-off 10 on
+       run 41 against 227.87 mW in sign-off 9
+
+
 Runs
 ----
 
@@ -294,10 +359,12 @@ reset_both                             both resets at their minimum lengths, ran
 registers                              register map, W1C, idempotent writes, counters         passes
 passthrough                            latency exactly 2 cycles through stalls and resets     passes
 bench at 6 to 9 slices                 the nine runs above on builds with ``SLICES`` = 6      pass at 6
-                                       to 9, with ``make bench-slices`` (runs 18 and 22)      and 7,
-                                                                                              workload
-                                                                                              fails at 8
-                                                                                              and 9
+                                       to 9, with ``make bench-slices`` (runs 18 and 22),     and 7,
+                                       and against release 1.0.1's rates with ``make          workload
+                                       bench-rates``                                          fails 18 at
+                                                                                              8 and 9,
+                                                                                              passes the
+                                                                                              rates
 first synthesis                        cells, flops and area at ``SLICES`` = 6, before scan   made
 first floorplan                        macro legality, channels, utilization                  made
 global route congestion map            overflow over the pass-through corridor                made
