@@ -70,7 +70,7 @@ $(BUILD)/4_route.odb $(BUILD)/4_route.def &: $(call stamps,$(BUILD)/3_cts.odb $(
 
 eco: $(BUILD)/5_eco.odb
 
-$(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(call stamps,$(BUILD)/4_route.odb $(FUNC_SDC) $(FLOW_COMMON) flow/eco.tcl)
+$(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(call stamps,$(BUILD)/4_route.odb $(FUNC_SDC) $(FLOW_COMMON) flow/eco.tcl flow/stubs.tcl)
 	@mkdir -p $(LOGS)
 	$(call layout,flow/eco.tcl,$(LOGS)/5_eco.log)
 
