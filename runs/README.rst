@@ -92,6 +92,12 @@ below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 41  | ebdd143| 3       | 89710 | ECO     | +1.2   | +7.8   | 10.4   | 22       | 0     | 14765.5  | 64.9  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 42  | 81288b7| 3       | 89710 | ECO     | +1.2   | +7.8   | 10.4   | 22       | 0     | 14765.5  | 64.9  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 43  | 81288b7| 3       | 90476 | ECO     | +4.3   | +23.4  | 10.2   | 16       | 0     | 14831.3  | 65.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 44  | b62fdb6| 3       | 90616 | ECO     | +4.3   | +23.4  | 10.2   | 16       | 0     | 14841.5  | 65.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
@@ -225,7 +231,17 @@ again on each stage's wires and the floorplan of run 36. Run 37 keeps the
 clock tree's settings, run 38 aims the leaves at a 55 ps slew and run 39 at
 45 ps with a skew bound of 45 ps, which commit ff798e2 takes. Run 40 is the
 frozen RTL of commit 3fa5991 with that flow, and run 41 is run 40 with the
-ECO stage of commit ebdd143, which aims setup repair at 5 ps.
+ECO stage of commit ebdd143, which aims setup repair at 5 ps. Run 42 is run
+41 with the ECO stage of commit 81288b7, which takes out two 32 nm slivers of
+M7 strap and their vias to M8 that the grid had left between the stacked node
+cache macros; its routed DEF differs from run 41's in those four shapes alone.
+Run 43 is the RTL of commit b2fe840, whose per-entry gated registers are
+packed arrays so that the sign-off's RTL reader takes them as registers, on
+the flow of commit 81288b7; synthesis gives the same cells under other names,
+and the layout moved with them. Run 44 is run 43 with the ECO stage of commit
+b62fdb6, which repairs slew and load again after hold repair, because a delay
+cell of run 43 drove a macro pin at 374 ps of slew. Run 44 is the release
+layout of release 1.1.
 
 Records
 -------
