@@ -331,11 +331,11 @@ column names the run that shows it.
        hold multiplexers. Without RTL changes the gated share stays near 43%.
      - medium
      - The RTL was reopened for macro access, clock gating and the
-       structures, one commit per item, and frozen again at commit 3fa5991
+       structures, one commit per item, and frozen again at commit b2fe840
        before the layout runs of the release.
      - the size table's gated share, 84% of the flops at commit 3fa5991
-       against 38%, and the sign-off's power, 147.61 mW in sign-off 10 on
-       run 41 against 227.87 mW in sign-off 9
+       (commit b2fe840 synthesizes to the same cells) against 38%, and the
+       sign-off's power, 147.45 mW on run 44 against 227.87 mW in sign-off 9
 
 
 Runs
