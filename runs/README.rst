@@ -181,6 +181,20 @@ CI (``.ci/run`` on clean clones with an empty HOME) passed on commit 48a6f48
 (release 1.0) in 1,593 s, on commit b46f69d in 1,589 s and on commit a51dac4
 in 1,653 s.
 
+Sign-off 10 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 1c213a5, which rebuilt run 41 byte for byte and renewed the figures of
+``signoff.csv`` (commit df63006). The sign-off command ended in SIGNOFF FAIL:
+25 checks passed, two failed, and lock was not applicable, because that
+checkout had no locked copy beside it. Its DRC marked two 32 nm slivers of M7
+strap between the stacked node cache macros (M7.W.5), which the ECO of commit
+81288b7 takes out (run 42). Its rtl check could not read 26 arrays whose
+entries load on clocks of their own, since its RTL reader took each as one
+memory with many clocks, and commit b2fe840 declares them packed (run 43).
+Every own step passed, bench-rates among them, except the listed bench at 9
+slices, and ``make signoff`` ended FAIL on the sign-off step
+(``signoff_10_excerpt.txt``). CI passed on commit
+8b83768 in 1,070 s.
+
 Run 18 is ``make bench-slices`` at commit c831bea, which builds the bench on
 copies of the top with ``SLICES`` = 6 and 9. Every run passes at 6 slices with
 18.000 slice cycles per ray. At 9 slices eight runs pass and the workload fails
