@@ -3,17 +3,18 @@ Trapani-TLAS integration notes
 
 You place ``tlas`` once per SM as a hard macro. This page lists what the SM
 integration needs beyond the interface document. The views below are those of
-release 1.1, built from run 41, which is the RTL of commit 3fa5991 laid out by
-the flow of commit ebdd143. Every figure names the run or check that made it,
+release 1.1, built from run 44, which is the RTL of commit b2fe840 laid out by
+the flow of commit b62fdb6. Every figure names the run or check that made it,
 and each section says what changed against release 1.0.1 (run 17, sign-off 9).
-On run 41 the sign-off's slack, electrical, power, ir, placement and routing
-checks were run, called the sign-off's checks on run 41 below. The whole
-sign-off with the release bars has not been run on it (see Known limits).
-The six checks passed, with +1.96 ps of setup at SS and +10.05 ps of hold at
-FF. Their figures meet the three goals of release 1.1, although the goals
-check itself was not run: 147.6 mW against at most 205, 14,765.5 um2 of
-standard cells against at most 16,000, and a static drop of 1.67% against at
-most 2.0% a rail.
+Release 1.1 is signed off by sign-off 11, the whole sign-off with the release
+bars, which rebuilt the layout of run 44 from a clean checkout of commit
+987d014 and got the same routed DEF. Its report gives the verdict PASS, with
+29 checks passed, LVS, the gate-level runs and the equivalence of the routed
+netlist among them, and the other five not applicable to this block. It
+measures +4.78 ps of setup at SS and +9.43 ps of hold at FF, and meets every
+goal of release 1.1: 147.45 mW against at most 205, 14,841.5 um2 of standard
+cells against at most 16,000, a static drop of 1.63% against at most 2.0% a
+rail, and 18 slice cycles per ray on the workload.
 
 Outline
 -------
@@ -24,7 +25,7 @@ section on the outline gives. Release 1.1 has fewer and smaller cells, so the
 die shrank by 4.8%.
 
 ================  =================  ================  ===================
-item              run 41             run 17            read from
+item              run 44             run 17            read from
 ================  =================  ================  ===================
 die               294.03 x 196.02    301.32 x 200.88   routed DEF
                   um, 57,636 um2     um, 60,529 um2
@@ -32,8 +33,8 @@ core              289.71 x 191.70    297.00 x 196.56   routed DEF rows
                   um                 um
 starting          61.46%             61.47%            floorplan report
 utilization
-standard cells    89,710 cells,      114,169 cells,    ECO stage summary
-after the ECO     14,765.5 um2       17,179.8 um2
+standard cells    90,616 cells,      114,169 cells,    ECO stage summary
+after the ECO     14,841.5 um2       17,179.8 um2
 ================  =================  ================  ===================
 
 The core keeps 2.16 um to the die edge on every side. The 17 SRAM macros and
@@ -95,11 +96,11 @@ bounded to the shift period and has no hold check, so these models carry no
 hold arcs at the ports.
 
 =================== ============= ================ =======================
-arc, first table    run 41        run 17           model
+arc, first table    run 44        run 17           model
 entry
 =================== ============= ================ =======================
-``clk`` to          535.7 ps SS,  550.0 ps SS,     ``tlas_ss.lib``,
-``blas_link_up``    286.2 ps FF   295.9 ps FF      ``tlas_ff.lib``
+``clk`` to          490.0 ps SS,  550.0 ps SS,     ``tlas_ss.lib``,
+``blas_link_up``    260.9 ps FF   295.9 ps FF      ``tlas_ff.lib``
 =================== ============= ================ =======================
 
 Read-back
@@ -113,20 +114,21 @@ slack of the block, a path group or one of the 3,619 data ports differs by
 more than 1 ps from the committed constraints on the routed database.
 
 =====================  =============================================  =======================
-check on run 41        result                                         release 1.0.1
+check on run 44        result                                         release 1.0.1
 =====================  =============================================  =======================
 ``make readback``      PASS at SS and FF, 20 checks a corner in func  PASS (run 20)
-                       mode and 2 in shift mode, smallest margin to
-                       the budget 71.6 ps (``tex_in_data``, setup,
-                       SS)
+                       mode and 2 in shift mode, smallest setup
+                       margin to the budget 76.2 ps
+                       (``l1_rsp_valid``, SS), smallest hold margin
+                       44.7 ps (``reg_req``, FF)
 ``make sdc-readback``  PASS in both modes at SS and FF, the block,    PASS, every slack equal
                        every path group and every port equal to the   (run 23, sign-off 9)
                        committed constraints
 =====================  =============================================  =======================
 
 With the hand-off netlist, SPEF and SDC files, the block's worst slack in
-function mode is +1.98 ps for setup at SS and +10.42 ps for hold at FF
-(``make sdc-readback`` on run 41). Both sides of that check find the same 56
+function mode is +4.30 ps for setup at SS and +10.15 ps for hold at FF
+(``make sdc-readback`` on run 44). Both sides of that check find the same 56
 drivers without parasitics and leave the same two ports unconstrained
 (``reg_addr[1:0]``, which the block never reads, since its registers are
 whole words).
@@ -135,7 +137,7 @@ Pins and edges
 --------------
 
 The table below is generated by ``make pin-table`` from the abstract
-(``views/tlas.lef``) of run 41. Positions are the pin centres along the edge
+(``views/tlas.lef``) of run 44. Positions are the pin centres along the edge
 in um, from the south-west corner. Every pin lies on the outline, on the layer
 that the floorplan gave it, and ``make views`` checks each against the routed
 DEF.
@@ -172,22 +174,23 @@ The pass-through corridor moved to the east edge in release 1.1, so
 against 217.6 to 257.6 um in release 1.0.1. The bus still enters and leaves in
 the same x range, so the neighbouring block's wires need no detour. The L1
 pins keep their span of 55.1 to 217.6 um along the north edge, but the placer
-ordered them anew, and 1,134 of the 1,139 moved, by 13.9 um on average and up
-to 96.6 um. The BLAS pins now start at 52.5 um, the traversal pins end at
-151.3 um, and ``clk`` and ``rst_n`` moved 3.6 um west with the smaller die.
-Take every position from the new abstract, since almost no pin kept its
-place.
+ordered them anew, and 1,137 of the 1,139 moved, by 13.2 um on average and up
+to 89.5 um. The traversal pins now span 9.1 to 183.8 um of the west edge
+(16.5 to 163.7 um in release 1.0.1) and the BLAS pins 50.7 to 155.3 um of the
+east edge (87.1 to 172.5 um). ``clk`` and ``rst_n`` moved 3.6 um west with the
+smaller die. Take every position from the new abstract, since almost no pin
+kept its place.
 
 The abstract obstructs M1 to M7 over the whole outline except the pins, each
 with the layer's spacing around it. M8 and M9 are not obstructed. Their only
 shapes are the block's supply straps, which the abstract gives as the pins of
 ``VDD`` and ``VSS``, horizontal on M8 and vertical on M9, with the nets
 alternating. The M8 straps of release 1.1 are 1.4 um wide and stand 2.56 um
-apart (37 for VDD and 38 for VSS), against 1.6 um every 5.04 um in release
-1.0.1, so M8 leaves gaps of only 1.16 um between straps. The M9 straps are
-unchanged in pitch, 1.6 um wide every 5.04 um (28 for VDD and 29 for VSS), and
-leave gaps of 3.44 um. Route over the block on M9 between the straps, and
-expect little room on M8.
+apart (37 for each net), against 1.6 um every 5.04 um in release 1.0.1, so M8
+leaves gaps of only 1.16 um between straps. The M9 straps are unchanged in
+pitch, 1.6 um wide every 5.04 um (28 for VDD and 29 for VSS), and leave gaps
+of 3.44 um. Route over the block on M9 between the straps, and expect little
+room on M8.
 
 Clocks and resets
 -----------------
@@ -204,28 +207,31 @@ block's tree as clock tree path arcs, so a top-level timing run that reads them
 sees the same delays.
 
 ============================================ ============== ============== ==============
-clock insertion delay of ``clk``             SS, run 41     FF, run 41     run 17, SS / FF
+clock insertion delay of ``clk``             SS, run 44     FF, run 44     run 17, SS / FF
 ============================================ ============== ============== ==============
-mean arrival at the registers                370.7 ps       208.6 ps       406.7 / 229.3
-clock tree arcs of the timing models         333.0 to       180.9 to       378.1 to 428.1 /
-                                             407.5 ps       235.4 ps       211.7 to 246.6
-registers and macro clock pins, sign-off     355.0 to       191.0 to       409.7 to 463.7 /
-parasitics, derates off                      436.7 ps       251.7 ps       226.8 to 263.1
+mean arrival at the registers                345.0 ps       197.3 ps       406.7 / 229.3
+clock tree arcs of the timing models         308.8 to       174.9 to       378.1 to 428.1 /
+                                             389.5 ps       227.8 ps       211.7 to 246.6
+registers and macro clock pins, sign-off     334.9 to       187.7 to       409.7 to 463.7 /
+parasitics, derates off                      415.9 ps       243.6 ps       226.8 to 263.1
 ============================================ ============== ============== ==============
 
 The first two rows come from the timing model sessions of ``make views`` on
-run 41 (the rising arcs' first table entry), and the third from the targets
-script on run 41 with the parasitics of the sign-off's checks on run 41. The
-mean arrival is 36.0 ps earlier at SS than in release 1.0.1. The tree's
+run 44 (the rising arcs' first table entry), and the third from
+``make targets`` on run 44 with the parasitics of sign-off 11.
+The mean arrival is 61.7 ps earlier at SS than in release 1.0.1. The tree's
 leaves are now aimed at a 45 ps slew with a skew bound of 45 ps, which
 shortened the tree by 25 to 41 ps at the clock tree stage (runs 37 and 39).
-The spread over the registers and macro clock pins grew from 54.0 to 81.7 ps
-at SS. The earliest arrival is at
-the L1 port's line buffer and the latest at the ray table's issue slots, which
-release 1.1 put behind clock gates. ``reg_clk`` reaches its registers at a mean
-of 81.9 ps at SS and 46.2 ps at FF, against 199.8 and 115.0 ps in release
-1.0.1, and its model arcs span 72.7 to 95.4 ps at SS and 40.1 to 54.6 ps at
-FF.
+The spread over the registers and macro clock pins grew from 54.0 to 81.0 ps
+at SS. At SS the earliest arrival is at a data macro of the instance cache and
+the latest at the fill index registers of the node cache's miss tracker, which
+release 1.1 put behind clock gates.
+
+``reg_clk`` reaches its registers at a mean of 153.1 ps at SS and 93.0 ps at
+FF, against 199.8 and 115.0 ps in release 1.0.1, and its model arcs span 142.9
+to 165.9 ps at SS and 85.5 to 100.0 ps at FF. Its 76 flops are placed 102 to
+159 um up the east side of the block, above the ``reg_*`` pins at 2 to 40 um,
+so its tree runs about 120 um north from the pin.
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released inside the
 block. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at
@@ -238,63 +244,63 @@ the link rises. After power-up the outputs are defined only from the first
 Power
 -----
 
-On the testbench's workload at TT the block draws 147.6 mW in the sign-off's
-checks on run 41, against 227.9 mW in release 1.0.1 (sign-off 9). Release 1.1
-aimed at 205 mW at most.
+On the testbench's workload at TT the block draws 147.45 mW in sign-off 11,
+against 227.87 mW in release 1.0.1 (sign-off 9). Release 1.1 aimed at 205 mW
+at most.
 
-=======================================  ==========  ===========
-power (mW)                               run 41      sign-off 9
-=======================================  ==========  ===========
-macros, Liberty power at the workload    13.9        67.7
-macros, full-rate figures                88.0        88.0
-flops                                    20.0        35.3
-clock tree                               11.1        19.7
-other logic                              14.6        17.2
-total                                    147.6       227.9
-=======================================  ==========  ===========
+=======================================  ===========  ===========
+power (mW)                               sign-off 11  sign-off 9
+=======================================  ===========  ===========
+macros, Liberty power at the workload    14.0         67.7
+macros, full-rate figures                88.0         88.0
+flops                                    20.1         35.3
+clock tree                               10.9         19.7
+other logic                              14.5         17.2
+total                                    147.5        227.9
+=======================================  ===========  ===========
 
 The sign-off's power settings add the specification's full-rate figure to each
 macro's Liberty power at the workload's activity: 6.0 mW for each of the twelve
 256x128 macros, 5.0 mW for each of the two 64x256 and 2.0 mW for each of the
 three 256x32, 88.0 mW in all. The sign-off reports the two macro rows together
-(101.9 mW in run 41). Release 1.1 gives a macro a clock edge only in a cycle
-that accesses it, so the Liberty part fell to a fifth, while the full-rate
-figures stay. Without them the block draws 59.6 mW.
+(102.0 mW in sign-off 11). Release 1.1 gives a macro a clock edge only in a
+cycle that accesses it, so the Liberty part fell to a fifth, while the
+full-rate figures stay. Without them the block draws 59.5 mW.
 
 The specification's static drop limit is 3% of the supply on each rail for the
 whole chip, and in a hierarchy the drops of the levels add. The drop analysis
-draws the whole 147.6 mW, each macro with its Liberty power plus its full-rate
+draws the whole 147.45 mW, each macro with its Liberty power plus its full-rate
 figure, so the drop is conservative by the macros' Liberty part. Fed at all of
-its M9 strap pins (28 for VDD, 29 for VSS), the block drops 1.67% (11.7 mV) on
-VDD and 0.94% (6.6 mV) on VSS in the sign-off's checks on run 41, against
-2.73% and 2.74% in release 1.0.1.
+its M9 strap pins (28 for VDD, 29 for VSS), the block drops 1.63% (11.4 mV) on
+VDD and 1.00% (7.0 mV) on VSS in sign-off 11, against 2.73% and 2.74% in
+release 1.0.1.
 
 ======================  =================  =================
-static drop             run 41             sign-off 9
+static drop             sign-off 11        sign-off 9
 ======================  =================  =================
-VDD                     1.67%, 11.7 mV     2.73%, 19.1 mV
-VSS                     0.94%, 6.6 mV      2.74%, 19.2 mV
-left to your grid       1.33% (9.3 mV)     0.26% (1.8 mV)
+VDD                     1.63%, 11.4 mV     2.73%, 19.1 mV
+VSS                     1.00%, 7.0 mV      2.74%, 19.2 mV
+left to your grid       1.37% (9.6 mV)     0.26% (1.8 mV)
 ======================  =================  =================
 
-The worst VDD pin is the output buffer of ``tex_out_data[77]`` in the
-south-east corner (291.6, 13.2 um), and the worst VSS pin a clock buffer at
-(48.8, 36.7 um). Release 1.1 holds the block to at most 2.0% a rail, so plan
-your grid, from the bumps to the block's M9 pins, for the 1.0% of the supply
-(7 mV at 0.7 V) that this target leaves rather than for the present 1.33%.
-Land the chip's straps on every M9 pin of the block.
+The worst VDD pin is the output buffer of ``tex_out_data[6]`` in the south-east
+corner (291.6, 13.2 um), and the worst VSS pin the root buffer behind the node
+cache's front clock gate at (48.8, 44.8 um). Release 1.1 holds the block to at
+most 2.0% a rail, so plan your grid, from the bumps to the block's M9 pins, for
+the 1.0% of the supply (7 mV at 0.7 V) that this target leaves rather than for
+the present 1.37%. Land the chip's straps on every M9 pin of the block.
 
 Test
 ----
 
 The block has 8 scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``,
 stitched by placement, with the flops of one clock gate next to each other.
-In run 41 they hold 22,189 flops in chains of 2,773 and 2,774, against 22,919
+In run 44 they hold 22,189 flops in chains of 2,773 and 2,774, against 22,919
 flops in chains of 2,864 and 2,865 in run 17, as the scan chain file of each
 layout lists them. The 76 ``reg_clk`` flops sit at the end of chain 7 behind
 a lockup latch. Every chain ends on a scan flop's inverting output, so a
 chain with an odd number of flops inverts its data (chains 0, 2 and 5 in
-run 41).
+run 44).
 
 To shift, stop the clocks, set ``scan_en`` and ``test_mode`` to 1, hold
 ``rst_n`` and ``reg_rst_n`` deasserted, and run ``clk`` and ``reg_clk`` at
@@ -314,9 +320,9 @@ port                tester action                   time after the edge at the p
 =================== =============================== ===============================
 
 In shift mode the scan data ports keep their setup and hold checks against
-these windows. On run 41 with the parasitics of the sign-off's checks on run
-41, ``make shift-ports`` gives a worst slack of +1,765.2 ps for setup
-(``scan_in[0]`` at SS) and +62.8 ps for hold (``scan_out[7]`` at FF), against
+these windows. On run 44 with the parasitics of sign-off 11,
+``make shift-ports`` gives a worst slack of +1,689.1 ps for setup
+(``scan_in[0]`` at SS) and +54.4 ps for hold (``scan_out[6]`` at FF), against
 +1,766.8 and +51.4 ps in release 1.0.1 (sign-off 7). The derivation is in the
 specification's section on shift timing. The shift-mode models
 (``tlas_shift_ss.lib`` and ``tlas_shift_ff.lib``) carry the scan ports' arcs
@@ -343,37 +349,49 @@ Known limits
   ray the workload then reads 18.086 at 8 slices and 18.264 at 9 (run 22, and
   the same with the RTL of release 1.1, whose figures are in the
   specification's section on flop arrays), because each ray makes two
-  transfers on the command channel and two on its response channel, which at
-  9 slices is one on each in every cycle, and the 64 ray IDs bound the rate
-  over the round trip.
+  transfers on the command channel and two on its response channel, which at 9
+  slices is one on each in every cycle, and the 64 ray IDs bound the rate over
+  the round trip.
+* The block's worst setup path at SS runs from the L1 response data into its
+  capture register (``l1_rsp_data[435]`` into
+  ``u_l1_port.capture_data[435]``), with +4.78 ps in sign-off 11. The input
+  budget counts from a reference register whose clock arrives about 53 ps
+  after the capture register's, so the path loses that much of its cycle
+  inside the block. It also carries two hold delay cells, which hold repair
+  added for FF (+42.3 ps of hold there) and which take 170 ps at SS. Keep the
+  L1's output delay on ``l1_rsp_data`` within the input budget of the
+  interface document, since the block has only 4.78 ps to spare there.
 * The SPEF is the layout flow's extraction. ``make spef-correlation`` times
-  run 41 on the committed constraints, once with it and once with the
-  parasitics of the sign-off's checks on run 41. Over the 207 worst setup
-  endpoints at SS the hand-off SPEF gives 4.95 ps more slack on average and up
-  to 10.32 ps more, and only 83 of them agree within 5 ps. Hold at FF agrees
-  within 2.21 ps at all 204 endpoints compared. Port paths move for a second
-  reason. Their budgets count from a reference register that each extraction
-  picks on its own wires, so a port's slack moves with the reference as well
-  as with the wires. With the sign-off's parasitics that session reads
-  -2.41 ps at ``l1_req_valid`` and -2.12 ps from ``tex_in_data[509]``, where
-  the sign-off's own slack check, which picks its reference again, passes with
-  +44.6 ps at ``l1_req_valid`` and +1.96 ps from ``tex_in_data[509]``, the
-  worst of the block. Allow about 10 ps of setup at SS for these differences
-  in a flat timing run of the SM. On run 17 with the parasitics of sign-off 9
-  the same comparison gave +3.52 ps on average and up to +18.42 ps.
-* The sign-off's mutant check on the frozen RTL of release 1.1 (commit
-  3fa5991) caught 28 of 30 mutants in the draw over all modules and 19 of 20
-  in control logic, within both bars. Three survive. Mutant 15 inverts the
-  clock into one clock gate of the transform's side queue, which no
-  simulation without delays can see. Mutant 9 changes a reset value of the
-  east stall copy that holds only while the core is in reset. Mutant 104 is
-  an equivalent load condition of the node cache's fill L1 tags.
-* The static drop of the block alone takes 1.67% of the 3% budget on VDD
-  (see Power).
-* Only six of the sign-off's checks have been run on run 41 (slack,
-  electrical, power, ir, placement and routing), and all six passed. DRC, LVS,
-  the gate-level runs, the equivalence of the routed netlist, the clock,
-  constraint and exception checks, the goals and the record have not, so the
-  views of release 1.1 are not yet signed off. The DRC windows of release
-  1.0.1 (467 of the 651 drawn, all clean) were drawn on the GDS of run 17
-  only.
+  run 44 on the committed constraints, once with it and once with the
+  parasitics of sign-off 11. Over the 211 worst setup endpoints at SS the
+  hand-off SPEF gives 1.20 ps less slack on average and up to 11.45 ps less,
+  and 201 of them agree within 5 ps. Hold at FF agrees within 5 ps at 204 of
+  the 205 endpoints compared, the hand-off SPEF giving 0.78 ps more on average
+  and up to 6.09 ps more. Port paths move for a second reason. Their budgets
+  count from a reference register that each extraction picks on its own wires,
+  so a port's slack moves with the reference as well as with the wires. With
+  the parasitics of sign-off 11 that session reads +4.89 ps from
+  ``l1_rsp_data[435]`` and +31.37 ps at ``l1_req_valid``, where the slack
+  check of sign-off 11, which picks its reference again, reads +4.78 ps and
+  +71.43 ps. Allow about 12 ps of setup at SS for these differences in a flat
+  timing run of the SM. On run 17 with the parasitics of sign-off 9 the same
+  comparison gave +3.52 ps on average and up to +18.42 ps.
+* The mutant check of sign-off 11 on the RTL of run 44 (commit b2fe840) caught
+  28 of 30 mutants in the draw over all modules and 19 of 20 in control logic,
+  within both bars, and proved one more in each draw equivalent. Three
+  survive. Mutant 15 inverts the clock into one clock gate of the transform's
+  side queue, which no simulation without delays can see. Mutant 103 holds bit
+  28 of the stall cycle counter at 0. That counter starts from 0 and counts
+  each stall cycle, so the bit is set only after 2^28 stall cycles, far beyond
+  any bench run (the workload takes 9,897 cycles). Mutant 22 holds bit 2 of
+  the count of ray 62's stack blocks in L1 at 0, which changes only a count of
+  4 to 7 blocks. Why the bench never shows it has not been analysed.
+* The static drop of the block alone takes 1.63% of the 3% budget on VDD (see
+  Power).
+* DRC and LVS in sign-off 11 take the SRAM macros as black boxes with their
+  LEF pins. The DRC deck ran on 120 of the die's 600 windows and found no
+  violation, leaving aside 153,098 markers in 16 rules that the kit's stock
+  blocks break too. The other windows of run 44 have not been checked. The kit
+  has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins
+  and extracted no device. The DRC windows of release 1.0.1 (467 of the 651
+  drawn, all clean) were drawn on the GDS of run 17 only.
