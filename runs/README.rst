@@ -195,6 +195,19 @@ slices, and ``make signoff`` ended FAIL on the sign-off step
 (``signoff_10_excerpt.txt``). CI passed on commit
 8b83768 in 1,070 s.
 
+Sign-off 11 is the release run of 1.1: ``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of commit 987d014 beside the locked copy, whose flow
+rebuilt run 44 byte for byte (routed DEF sha256 8504ff086a16...). The
+sign-off command ended in SIGNOFF PASS with the release bars: 29 checks
+passed, record among them (17 of 17 items against sign-off 10's figures),
+lock and goals (power, cell area, static drop, die area and the workload)
+among them, and 5 not applicable. Every own step of ``make signoff`` passed,
+``make bench-rates`` and ``make spef-correlation`` among them, except the
+bench at 9 slices, which ``signoff/pending`` lists, so the run ends OPEN
+(``signoff_11_excerpt.txt``). CI passed on a clean clone of commit 987d014 in
+1,320 s. The commits after 987d014 change documents, records and the reasons
+of the pending list only.
+
 Run 18 is ``make bench-slices`` at commit c831bea, which builds the bench on
 copies of the top with ``SLICES`` = 6 and 9. Every run passes at 6 slices with
 18.000 slice cycles per ray. At 9 slices eight runs pass and the workload fails
