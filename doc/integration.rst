@@ -6,15 +6,18 @@ integration needs beyond the interface document. The views below are those of
 release 1.1, built from run 44, which is the RTL of commit b2fe840 laid out by
 the flow of commit b62fdb6. Every figure names the run or check that made it,
 and each section says what changed against release 1.0.1 (run 17, sign-off 9).
-Release 1.1 is signed off by sign-off 11, the whole sign-off with the release
-bars, which rebuilt the layout of run 44 from a clean checkout of commit
-987d014 and got the same routed DEF. Its report gives the verdict PASS, with
+Sign-off 11 is the whole sign-off of run 44 with the release bars. It rebuilt
+the layout from a clean checkout of commit 987d014 and got the same routed
+DEF. Its report gives the verdict PASS, with
 29 checks passed, LVS, the gate-level runs and the equivalence of the routed
 netlist among them, and the other five not applicable to this block. It
 measures +4.78 ps of setup at SS and +9.43 ps of hold at FF, and meets every
 goal of release 1.1: 147.45 mW against at most 205, 14,841.5 um2 of standard
 cells against at most 16,000, a static drop of 1.63% against at most 2.0% a
-rail, and 18 slice cycles per ray on the workload.
+rail, and 18 slice cycles per ray on the workload. The ``make signoff`` run
+around it passed every further step but one. The workload at 9 slices reads
+18.264 slice cycles per ray against 18.0 in that step, a miss that is listed
+as an open item (see Known limits), so the run ends OPEN.
 
 Outline
 -------
@@ -343,15 +346,16 @@ Known limits
 ------------
 
 * The block is built at 3 slices, which the size rule of the specification
-  gives, and reads 18 slice cycles per ray there and at 6 and 7 slices. Above
-  7 slices the RTL has four instance result entries and two banks for the
-  world-ray save and the short stacks (19 macros). With one instance hit per
-  ray the workload then reads 18.086 at 8 slices and 18.264 at 9 (run 22, and
-  the same with the RTL of release 1.1, whose figures are in the
-  specification's section on flop arrays), because each ray makes two
-  transfers on the command channel and two on its response channel, which at 9
-  slices is one on each in every cycle, and the 64 ray IDs bound the rate over
-  the round trip.
+  gives, and reads 18 slice cycles per ray there (sign-off 11) and 18.000 at 6
+  and 7 slices. Above 7 slices the RTL has four instance result entries and
+  two banks for the world-ray save and the short stacks (19 macros). With one
+  instance hit per ray the workload then reads 18.086 at 8 slices and 18.264
+  at 9, because each ray makes two transfers on the command channel and two
+  on its response channel, which at 9 slices is one on each in every cycle,
+  and the 64 ray IDs bound the rate over the round trip. The figures at 6 to
+  9 slices come from ``make bench-slices`` on the RTL of run 44, run by
+  ``make signoff`` for sign-off 11, and equal those of run 22 at 8 and 9
+  slices.
 * The block's worst setup path at SS runs from the L1 response data into its
   capture register (``l1_rsp_data[435]`` into
   ``u_l1_port.capture_data[435]``), with +4.78 ps in sign-off 11. The input
@@ -383,9 +387,9 @@ Known limits
   side queue, which no simulation without delays can see. Mutant 103 holds bit
   28 of the stall cycle counter at 0. That counter starts from 0 and counts
   each stall cycle, so the bit is set only after 2^28 stall cycles, far beyond
-  any bench run (the workload takes 9,897 cycles). Mutant 22 holds bit 2 of
-  the count of ray 62's stack blocks in L1 at 0, which changes only a count of
-  4 to 7 blocks. Why the bench never shows it has not been analysed.
+  the 9,897 cycles of the workload. Mutant 22 holds bit 2 of the count of ray
+  62's stack blocks in L1 at 0, which changes only a count of 4 to 7 blocks.
+  Why the bench never shows it has not been analysed.
 * The static drop of the block alone takes 1.63% of the 3% budget on VDD (see
   Power).
 * DRC and LVS in sign-off 11 take the SRAM macros as black boxes with their
