@@ -14,7 +14,7 @@ set out [setting SYNTH_OUT build/tlas]
 set sdc [setting SYNTH_SDC constraints/tlas_func.sdc]
 file mkdir $out
 set_thread_count [setting THREADS 4]
-puts "synthesis: $top with SLICES=$slices into $out"
+puts "synthesis: $top with SLICES=$slices from [setting SYNTH_RTL rtl] into $out"
 
 # Read the slow corner, LVT first
 # LVT sets the units and gives the flops. RVT takes every path with time to
@@ -78,7 +78,8 @@ set parameters {}
 if {$top in {tlas tlas_transform}} {
   lappend parameters -parameter SLICES=$slices
 }
-read_rtl -top $top {*}$parameters [lsort [glob rtl/*.sv]]
+set rtl_dir [setting SYNTH_RTL rtl]
+read_rtl -top $top {*}$parameters [lsort [glob $rtl_dir/*.sv]]
 
 # Keep every register of the source
 # The stall flags are duplicated on purpose, and the rtl check pairs

@@ -31,20 +31,23 @@ equiv_check = cd $(dir $(1)) && $(EQUIVALENCE) --config $(notdir $(1))
 
 # Synthesis
 
-SYNTH_DIR := build/tlas
+# The RTL folder and the output folder default to the base design; the
+# functional ECO passes its patched copy and its own build folder.
+RTL_DIR ?= rtl
+SYNTH_DIR ?= build/tlas
 SYNTH_SETTINGS := $(SYNTH_DIR)/synth_settings.txt
 
 # Rebuild when the slice count changes
 $(SYNTH_SETTINGS): tools-settings
-	@mkdir -p "$$(readlink -m build)/tlas"
-	@echo "SLICES=$(SLICES)" | cmp -s - $@ || echo "SLICES=$(SLICES)" > $@
+	@mkdir -p "$$(readlink -m $(SYNTH_DIR))"
+	@echo "SLICES=$(SLICES) RTL=$(RTL_DIR)" | cmp -s - $@ || echo "SLICES=$(SLICES) RTL=$(RTL_DIR)" > $@
 
 .PHONY: tools-settings
 tools-settings:
 
-$(SYNTH_DIR)/synth.v: $(wildcard rtl/*.sv) tools/synth.tcl $(wildcard constraints/*.sdc) $(SYNTH_SETTINGS)
-	@echo "synthesis: SLICES=$(SLICES), $(THREADS) threads, log $(SYNTH_DIR)/synth.log"
-	THREADS=$(THREADS) SLICES=$(SLICES) SYNTH_OUT=$(SYNTH_DIR) $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+$(SYNTH_DIR)/synth.v: $(wildcard $(RTL_DIR)/*.sv) tools/synth.tcl $(wildcard constraints/*.sdc) $(SYNTH_SETTINGS)
+	@echo "synthesis: SLICES=$(SLICES) from $(RTL_DIR), $(THREADS) threads, log $(SYNTH_DIR)/synth.log"
+	THREADS=$(THREADS) SLICES=$(SLICES) SYNTH_OUT=$(SYNTH_DIR) SYNTH_RTL=$(RTL_DIR) $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -n 40 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "^(synthesis|Note: \[FLOW-04[0-2]\])" $(SYNTH_DIR)/synth.log
 	cp constraints/tlas_func.sdc $(SYNTH_DIR)/synth.sdc
@@ -55,13 +58,13 @@ $(SYNTH_DIR)/synth.v: $(wildcard rtl/*.sv) tools/synth.tcl $(wildcard constraint
 
 EQUIV_NETLIST ?= $(SYNTH_DIR)/synth.v
 EQUIV_BUDGET ?= 3600
-EQUIV_DIR := $(shell readlink -m build)/tlas/equiv
+EQUIV_DIR := $(shell readlink -m $(SYNTH_DIR))/equiv
 
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	tools/eqcheck/reference.sh $(EQUIV_DIR)/in/ref.v $$(sed -n 's/^slices //p' $(SYNTH_DIR)/synth_counts.txt) $(SYNTH_DIR)/synth_libs.txt
+	tools/eqcheck/reference.sh $(EQUIV_DIR)/in/ref.v $$(sed -n 's/^slices //p' $(SYNTH_DIR)/synth_counts.txt) $(SYNTH_DIR)/synth_libs.txt $(RTL_DIR)
 	tools/eqcheck/strip_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v tlas scan_out
 	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
 	sed -e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/synth_libs.txt | paste -sd, -)|" \
