@@ -39,6 +39,16 @@ $(call stamps,$(BUILD)/5_eco.def): $(BUILD)/5_eco.odb
 
 synth: $(BUILD)/synth.v
 
+# Release 1.2 is a functional ECO on the routed layout of release 1.1. In its
+# build folder (FUNCTIONAL_ECO=1), 5_eco is the ECO's database and the stages
+# before it are not built.
+ECO_BASE := build/$(DESIGN)
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_START_SHA := 8504ff086a163aa31dfd351b62f0075c6e5a6b477567791960a1adfcf8491f8c
+FUNCTIONAL_ECO ?=
+
+ifeq ($(FUNCTIONAL_ECO),)
+
 floorplan: $(BUILD)/1_floorplan.odb
 
 $(BUILD)/1_floorplan.odb $(BUILD)/1_floorplan.def &: $(call stamps,$(BUILD)/synth.v $(FUNC_SDC) $(FLOW_COMMON) \
@@ -73,6 +83,56 @@ eco: $(BUILD)/5_eco.odb
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(call stamps,$(BUILD)/4_route.odb $(FUNC_SDC) $(FLOW_COMMON) flow/eco.tcl flow/stubs.tcl)
 	@mkdir -p $(LOGS)
 	$(call layout,flow/eco.tcl,$(LOGS)/5_eco.log)
+
+else
+
+# Functional ECO on the base's routed database, with the patched RTL's netlist
+# The stage stops on a start DEF whose sha256 is not release 1.1's.
+eco-function: $(BUILD)/5_eco.odb
+
+$(BUILD)/5_eco.odb $(BUILD)/5_eco.def $(BUILD)/scan_chains.txt &: $(call stamps,$(ECO_BASE)/5_eco.odb $(ECO_BASE)/5_eco.def \
+    $(ECO_BASE)/scan_chains.txt $(BUILD)/synth.v $(FUNC_SDC) $(FLOW_COMMON) flow/eco_function.tcl flow/eco_patch.py)
+	@mkdir -p $(LOGS)
+	ECO_BASE_DIR=$(ECO_BASE) ECO_START_SHA=$(ECO_START_SHA) $(call layout,flow/eco_function.tcl,$(LOGS)/5_eco.log) \
+	  || { grep -E "^FAIL eco|^eco-patch FAIL" $(LOGS)/5_eco.log; exit 1; }
+	@grep -E "^eco(-patch)?: " $(LOGS)/5_eco.log | grep -v -E "clock net|test enable|^eco-patch: (added|changed)"
+
+endif
+
+# Patched copies of the RTL and the bench for release 1.2
+$(ECO_BUILD)/rtl/.patched: $(wildcard rtl/*.sv) eco/rtl.patch
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)/rtl
+	cp rtl/*.sv $(ECO_BUILD)/rtl/
+	patch -s -p1 -d $(ECO_BUILD)/rtl < eco/rtl.patch
+	@touch $@
+
+$(ECO_BUILD)/tb/.patched: $(shell find tb -type f) eco/bench.patch
+	rm -rf $(ECO_BUILD)/tb
+	mkdir -p $(ECO_BUILD)
+	cp -r tb $(ECO_BUILD)/tb
+	patch -s -p1 -d $(ECO_BUILD)/tb < eco/bench.patch
+	@touch $@
+
+.PHONY: eco-sources eco-layout eco-release eco-function
+eco-sources: $(ECO_BUILD)/rtl/.patched $(ECO_BUILD)/tb/.patched
+
+# Settings that point every step at the ECO: its build folder, the patched RTL
+# and bench, and its own sign-off configuration and folder
+ECO_CONFIG := signoff/tlas_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/tlas_eco
+ECO_SETTINGS = FUNCTIONAL_ECO=1 BUILD=$(ECO_BUILD) SYNTH_DIR=$(ECO_BUILD) RTL_DIR=$(ECO_BUILD)/rtl \
+  BENCH_TB=$(ECO_BUILD)/tb BENCH_DESIGN=eco/design.json BENCH_RATES_DIR=$(ECO_BUILD)/bench_rates \
+  SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+
+# The base to its routed database, then the ECO
+eco-layout: $(ECO_BUILD)/rtl/.patched
+	$(MAKE) eco
+	$(MAKE) $(ECO_SETTINGS) synth eco-function
+
+# The ECO's GDS, picture and hand-off views
+eco-release: eco-layout
+	$(MAKE) $(ECO_SETTINGS) gds picture views
 
 gds: $(BUILD)/$(DESIGN).gds
 
@@ -336,24 +396,27 @@ XPROP_SECONDS ?= 1200
 .PHONY: xprop
 xprop:
 	@mkdir -p $(XPROP_DIR)
-	@echo "xprop: tests/xprop/tlas_xprop_tb.sv on the RTL, log $(XPROP_DIR)/run.log"
+	@echo "xprop: tests/xprop/tlas_xprop_tb.sv on the RTL in $(RTL_DIR), log $(XPROP_DIR)/run.log"
 	@rm -f $(XPROP_DIR)/status
-	(timeout $(XPROP_SECONDS) $(call four_state_sim,tests/xprop/tlas_xprop_tb.f,tlas_xprop_tb,--timescale 1ns/1ps --seed 1); echo $$? > $(XPROP_DIR)/status) 2>&1 \
+	sed 's#^rtl/#$(RTL_DIR)/#' tests/xprop/tlas_xprop_tb.f > $(XPROP_DIR)/files.f
+	(timeout $(XPROP_SECONDS) $(call four_state_sim,$(XPROP_DIR)/files.f,tlas_xprop_tb,--timescale 1ns/1ps --seed 1); echo $$? > $(XPROP_DIR)/status) 2>&1 \
 	  | tee $(XPROP_DIR)/run.log
 	@test "$$(cat $(XPROP_DIR)/status 2>/dev/null)" = 0 && grep -q "^XPROP PASS" $(XPROP_DIR)/run.log \
 	  || { echo "xprop FAIL: exit $$(cat $(XPROP_DIR)/status 2>/dev/null), see $(XPROP_DIR)/run.log"; exit 1; }
 	@echo "xprop PASS"
 
-# Sign-off from a clean checkout, outside CI: the flow to GDS with the ECO, the
-# sign-off command, then the project's own checks on the final layout. Only
-# SIGNOFF PASS counts, because an open item is still a miss. A failed step that
-# signoff/pending lists as make_signoff_STEP ends the run as OPEN, not PASS.
+# Sign-off from a clean checkout, outside CI: the base flow to its routed
+# layout, the functional ECO to GDS and views, the sign-off command on the ECO's
+# configuration, then the project's own checks on the ECO layout and the patched
+# RTL and bench. Only SIGNOFF PASS counts, because an open item is still a miss.
+# A failed step that signoff/pending lists as make_signoff_STEP ends the run as
+# OPEN, not PASS.
 SIGNOFF_SUMMARY ?= build/signoff/summary.txt
 # --release for the release bars, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 # Workload rates of release 1.0.1 above 3 slices, which later releases must not exceed
 BENCH_RATE_LIMITS := 6:18.000 7:18.000 8:18.086 9:18.264
-FINAL_NETLIST := $(VIEWS)/$(DESIGN).v
+FINAL_NETLIST := $(ECO_BUILD)/views/$(DESIGN).v
 
 .PHONY: signoff
 signoff:
@@ -364,23 +427,24 @@ signoff:
 	  printf '%-16s %s %6d s\n' $$name $$verdict $$(( $$(date +%s) - start )) >> $(SIGNOFF_SUMMARY); \
 	  test $$verdict = PASS; }; \
 	skipped() { for name in "$$@"; do printf '%-16s FAIL not run, the flow failed\n' $$name >> $(SIGNOFF_SUMMARY); done; }; \
-	if step flow $(MAKE) synth floorplan place cts route eco gds picture views; then \
-	  step sign-off sh -c 'signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
-	    tail -n 1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"'; \
-	  step scan-sim $(MAKE) scan-sim; \
-	  step targets $(MAKE) targets; \
-	  step shift-ports $(MAKE) shift-ports; \
+	if step flow sh -c '$(MAKE) synth floorplan place cts route eco gds && $(MAKE) eco-sources \
+	    && $(MAKE) $(ECO_SETTINGS) synth eco-function gds picture views'; then \
+	  step sign-off sh -c 'signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee $(ECO_SIGNOFF_OUT).log; \
+	    tail -n 1 $(ECO_SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"'; \
+	  step scan-sim $(MAKE) $(ECO_SETTINGS) scan-sim; \
+	  step targets $(MAKE) $(ECO_SETTINGS) targets; \
+	  step shift-ports $(MAKE) $(ECO_SETTINGS) shift-ports; \
 	  step check-floorplan $(MAKE) check-floorplan; \
-	  step equiv $(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST); \
-	  step readback $(MAKE) readback; \
-	  step sdc-readback $(MAKE) sdc-readback; \
-	  step spef-correlation $(MAKE) spef-correlation; \
+	  step equiv $(MAKE) $(ECO_SETTINGS) equiv EQUIV_NETLIST=$(FINAL_NETLIST); \
+	  step readback $(MAKE) $(ECO_SETTINGS) readback; \
+	  step sdc-readback $(MAKE) $(ECO_SETTINGS) sdc-readback; \
+	  step spef-correlation $(MAKE) $(ECO_SETTINGS) spef-correlation; \
 	else \
 	  skipped sign-off scan-sim targets shift-ports check-floorplan equiv readback sdc-readback spef-correlation; \
 	fi; \
-	step xprop $(MAKE) xprop; \
-	step bench-rates $(MAKE) bench-rates; \
-	step bench-slices-9 $(MAKE) bench-slices BENCH_SLICES=9 BENCH_SLICES_DIR=build/bench_slices_9; \
+	step xprop $(MAKE) $(ECO_SETTINGS) xprop; \
+	step bench-rates $(MAKE) $(ECO_SETTINGS) bench-rates; \
+	step bench-slices-9 $(MAKE) $(ECO_SETTINGS) bench-slices BENCH_SLICES=9 BENCH_SLICES_DIR=$(ECO_BUILD)/bench_slices_9; \
 	echo "signoff: summary"; \
 	cat $(SIGNOFF_SUMMARY); \
 	failed=$$(awk '$$2 == "FAIL" { print $$1 }' $(SIGNOFF_SUMMARY)); \
@@ -434,19 +498,21 @@ gate-activity:
 # Testbench at other slice counts
 # The sign-off command builds the bench at the RTL's default of 3 slices and
 # refuses a bench that overrides a parameter, so each build here takes a copy
-# of the top whose default is changed. BENCH_RTL can point at another copy of
-# rtl/ to try the bench on it.
+# of the top whose default is changed. BENCH_RTL and BENCH_TB can point at other
+# copies of rtl/ and tb/, and BENCH_DESIGN at another list of runs.
 BENCH_SLICES ?= 6 9
 # Workload limits by slice count, SLICES:LIMIT, 18 slice cycles per ray where none is given
 BENCH_LIMITS ?=
-BENCH_RTL ?= rtl
+BENCH_RTL ?= $(RTL_DIR)
+BENCH_TB ?= tb
+BENCH_DESIGN ?= design.json
 BENCH_SLICES_DIR ?= build/bench_slices
 BENCH_SECONDS ?= 600
 BENCH_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeram7_256x32.sv tb/macros/fakeram7_64x256.sv \
   tests/unit/ICGx1_ASAP7_75t_R.sv tests/unit/INVx1_ASAP7_75t_R.sv tests/unit/AO22x1_ASAP7_75t_R.sv
 BENCH_SOURCES = $(filter-out $(BENCH_RTL)/tlas.sv,$(patsubst rtl/%,$(BENCH_RTL)/%,$(shell python3 -c \
   "import json; print(' '.join(json.load(open('design.json'))['files']))")))
-BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
 
 .PHONY: bench-slices
 bench-slices:
@@ -460,7 +526,7 @@ bench-slices:
 	    || { echo "bench-slices FAIL: no SLICES default in $(BENCH_RTL)/tlas.sv"; exit 1; }; \
 	  echo "bench-slices: building the bench at $$slices slices, log $$dir/build.log"; \
 	  start=$$(date +%s); \
-	  $(call two_state_build,-Itb $(BENCH_MODELS) $(BENCH_SOURCES) $$dir/tlas.sv tb/tlas_tb.sv,tlas_tb,$$dir/obj) \
+	  $(call two_state_build,-I$(BENCH_TB) $(BENCH_MODELS) $(BENCH_SOURCES) $$dir/tlas.sv $(BENCH_TB)/tlas_tb.sv,tlas_tb,$$dir/obj) \
 	    > $$dir/build.log 2>&1 \
 	    || { tail -n 20 $$dir/build.log; echo "bench-slices FAIL: the bench did not build at $$slices slices"; exit 1; }; \
 	  echo "bench-slices: built in $$(( $$(date +%s) - start )) s"; \

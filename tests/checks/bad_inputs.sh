@@ -125,6 +125,18 @@ if [ -f "$abstract" ]; then
   expect_fail sdc_variable "variable.sdc is not standalone" make -s check-sdc SDC_FILES="$work/variable.sdc"
 fi
 
+# Functional ECO start, once the base and the ECO's netlist are built
+eco_build=${3:-build/tlas_eco}
+if [ -f "$build/5_eco.def" ] && [ -f "$eco_build/synth.v" ]; then
+  echo "bad inputs: functional ECO start"
+  mkdir -p "$work/eco_base" "$work/eco"
+  cp "$build/5_eco.odb" "$build/scan_chains.txt" "$work/eco_base/"
+  sed '0,/^DIEAREA/s/^DIEAREA/# changed copy\nDIEAREA/' "$build/5_eco.def" > "$work/eco_base/5_eco.def"
+  cp "$eco_build/synth.v" "$work/eco/synth.v"
+  expect_fail eco_start "start DEF .* sha256" make -s FUNCTIONAL_ECO=1 BUILD="$work/eco" SYNTH_DIR="$work/eco" \
+    ECO_BASE="$work/eco_base" LAYOUT_THREADS=4 eco-function
+fi
+
 echo "bad inputs: $failures check(s) passed a bad input"
 test "$failures" = 0 && rm -rf "$work"
 test "$failures" = 0
