@@ -7,6 +7,9 @@ the units, the record formats and the arithmetic are in the specification
 ("Trapani-TLAS specification"). Cycle numbers are clk cycles unless a reg_clk
 cycle is named.
 
+The document describes release 1.2. It adds the ERROR_INFO register and reads
+version 2 in ID, and every other register and port behaves as in release 1.1.
+
 
 Conventions
 -----------
@@ -444,7 +447,7 @@ Registers
 =====  ==============  ========  ==========  ====================================================
 addr   name            access    reset       meaning
 =====  ==============  ========  ==========  ====================================================
-0x00   ID              RO        0x544C0001  block identifier and version
+0x00   ID              RO        0x544C0002  block identifier and version (version 2)
 0x04   CONTROL         WO        none        bit 0 invalidates the node cache, bit 1 the instance
                                              cache, reads 0
 0x08   NODE_BASE_LO    RW        0           node base bits 31:0, bits 5:0 read as written and
@@ -468,6 +471,8 @@ addr   name            access    reset       meaning
 0x48   ERRORS          RO        0           ERROR responses and counted violations
 0x4C   CONFIG          RO        ``SLICES``  bits 3:0 the number of FMA slices (3 to 9), bits 31:4
                                              read 0
+0x50   ERROR_INFO      RO        0           kinds and ray of a counted protocol error, see error
+                                             information below
 =====  ==============  ========  ==========  ====================================================
 
 The low base registers read bits 5:0 back as written, and the block uses those
@@ -483,6 +488,40 @@ every count.
 Every register write is idempotent. An access cut by a core reset may take
 effect once or twice, with the same result either way. Because the core reset
 also clears the registers, rewrite the base registers after every core reset.
+
+Error information
+~~~~~~~~~~~~~~~~~
+
+ERROR_INFO gives you the kind and the ray of a counted protocol error, which
+STATUS bit 1 and ERRORS do not. Bits 2:0 name the kinds in the order of the
+list above.
+
+=====  ================================================================
+bits   meaning
+=====  ================================================================
+0      an ERROR response to a command
+1      a ray record for an active or retiring ID
+2      a second unanswered node lookup of one ray
+7:3    read 0
+13:8   ray ID of the lowest kind set in bits 2:0
+30:14  read 0
+31     valid, equal to STATUS bit 1 in every cycle
+=====  ================================================================
+
+The register is defined by its load rule alone. In a cycle in which ERRORS
+counts, ERROR_INFO loads if STATUS bit 1 is clear before that cycle or a write
+of 1 to STATUS bit 1 is performed in that cycle. It then holds every kind counted in that
+cycle and the ray of the lowest of them. In every other cycle it holds its
+value, except that a write of 1 to STATUS bit 1 in a cycle that counts no
+error clears it to 0. The core reset clears it, and a reset of the register
+port alone leaves it unchanged.
+
+ERROR_INFO loads in the cycle in which ERRORS counts, so it follows the same
+timing. An event seen in a stalled cycle is counted once, in the next
+unstalled cycle. An error counted while STATUS bit 1 is set changes only
+ERRORS, and ERROR_INFO keeps the error it loaded. Note that an error
+counted after you read ERROR_INFO and before your write to STATUS is cleared
+by that write and shows only in ERRORS.
 
 
 Scan (east)
@@ -601,6 +640,12 @@ testbench must accept each.
        ID is free from RETIRED.
    * - A second node lookup of one ray
      - Answered, in either order relative to the first, and ERRORS increments.
+   * - Write of 1 to STATUS bit 1 in a cycle that counts an error
+     - Set wins. STATUS bit 1 stays set, ERRORS counts the error, and
+       ERROR_INFO loads the new error whether or not it was valid before.
+   * - Write of 1 to STATUS bit 1 in a cycle that counts no error
+     - STATUS bit 1 clears and ERROR_INFO clears (reads 0). The next counted
+       error loads it.
    * - Requests of one ray on different channels
      - The order between channels is free. Within a channel, responses of one
        ray keep request order.
