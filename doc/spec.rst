@@ -691,7 +691,7 @@ Registers are 32 bits at byte addresses. ``reg_addr`` bits 1:0 are ignored.
 =====  ==============  ========  ==========  ====================================================
 addr   name            access    reset       meaning
 =====  ==============  ========  ==========  ====================================================
-0x00   ID              RO        0x544C0001  block identifier and version
+0x00   ID              RO        0x544C0002  block identifier and version (version 2)
 0x04   CONTROL         WO        none        bit 0 invalidates the node cache, bit 1 the instance
                                              cache, reads 0
 0x08   NODE_BASE_LO    RW        0           node base bits 31:0 (bits 5:0 read as written,
@@ -714,6 +714,8 @@ addr   name            access    reset       meaning
 0x44   STALL_CYCLES    RO        0           core cycles with the stall high, not in reset
 0x48   ERRORS          RO        0           ERROR responses and counted violations
 0x4C   CONFIG          RO        ``SLICES``  bits 3:0 the number of FMA slices, bits 31:4 read 0
+0x50   ERROR_INFO      RO        0           bits 2:0 the error kinds, bits 13:8 the ray of the
+                                             lowest kind, bit 31 valid (STATUS bit 1)
 =====  ==============  ========  ==========  ====================================================
 
 Bits 31:10 of the HI registers read 0 and ignore writes. Other addresses read 0
@@ -721,6 +723,24 @@ and ignore writes. Counters are 32 bits, wrap, and are reset by the core reset.
 STATUS bit 1 is set whenever ERRORS counts. If a STATUS bit is set and cleared
 in the same cycle, it stays set. Every register write is idempotent, so an
 access cut by a core reset may take effect once or twice with the same result.
+
+Release 1.2 adds ERROR_INFO and reads version 2 in ID. The register's load
+rule is given in "Trapani-TLAS interface", section Error information. The
+three error events (a command's ERROR, a ray record for an active or
+retiring ID, a second unanswered node lookup) are registered as flags in
+every cycle, masked with the stall, and ERRORS counts from the flags. The ray
+table sends the ray of the command or of the record with each of its two
+events, and the node cache the ray in its stage 1 with its event. Beside the
+flags a 6-bit register takes in every cycle the ray of the lowest event
+raised. It selects on the events before the stall mask, so its path is no
+longer than that of the flags, and its value is used only with a flag set.
+
+ERROR_INFO itself is 9 bits, the three kinds and the ray, behind a clock gate
+of its own whose enable is the load, a write of 1 to STATUS bit 1, or reset.
+It loads the flags and the ray when a flag is set and STATUS bit 1 is either
+clear or written with 1 in that cycle. Otherwise a gated edge gives it 0, as
+for a clear without an error and for reset. The valid bit has no flop of its
+own. Bit 31 reads STATUS bit 1, so the two are equal in every cycle.
 
 
 Pass-through
@@ -810,7 +830,8 @@ Protocol rules
 --------------
 
 These rules bind the traversal unit, the two partners and the block's own
-stack. The block counts the violations it can see in ERRORS.
+stack. The block counts the violations it can see in ERRORS and shows their
+kind and ray in ERROR_INFO.
 
 * A ray is sent once per ray ID between RETIREs.
 * At most one node lookup of a ray is unanswered.
@@ -874,7 +895,8 @@ reset                       effect
 ``rst_n`` alone             clears the in-flight table, the stacks' state and their L1
                             operations in flight, both caches' valid bits, the miss
                             queues, the L1 tags and response buffer, the credit counters
-                            (to 0), the counters and the core-side registers (bases to 0).
+                            (to 0), the counters and the core-side registers (bases and
+                            ERROR_INFO to 0).
                             All three links fall and ``reg_ack`` is held low. The
                             pass-through bus is not reset.
 ``reg_rst_n`` alone         aborts the register access in progress. Core state is
@@ -2235,3 +2257,9 @@ each is high in 4.8% of the workload run's 9,897 cycles at 3 slices
 (``make gate-activity``). Above 7 slices the four result entries take 16
 gates, and synthesis at 9 slices gives the 24 new enables at least 54.5 ps of
 slack.
+
+Release 1.2 adds one clock gate in ``u_csr`` (``u_error_info_gate``) over the
+9 bits of ERROR_INFO, enabled by its load, a write of 1 to STATUS bit 1 or
+reset, and the 6-bit ray register beside the error flags, which loads in every
+cycle and has neither enable nor gate. The figures in this section were taken
+before release 1.2 and do not include them.
