@@ -17,6 +17,9 @@ SENT, CULLED, ERROR, RETIRED = 0, 1, 2, 3
 # Ray ID states
 FREE, ACTIVE, RETIRING = "free", "active", "retiring"
 
+# Protocol error kinds, in the bit order of ERROR_INFO
+COMMAND_ERROR, RAY_ERROR, NODE_ERROR = 0, 1, 2
+
 LOW_HALF = (1 << 32) - 1
 HIGH_HALF = LOW_HALF << 32
 
@@ -94,6 +97,8 @@ class Tlas:
         self.rays = {}
         self.counters = {name: 0 for name in REGISTER_NAMES.values()}
         self.status = 0
+        self.error_kinds = 0
+        self.error_ray = 0
         self.node_base = self.instance_base = self.stack_base = 0
         self.node_epoch = self.instance_epoch = self.memory.time
         self.node_seen = set()
@@ -114,9 +119,32 @@ class Tlas:
     def count(self, name, amount=1):
         self.counters[name] = (self.counters[name] + amount) & MASK32
 
-    def error(self):
-        self.count("ERRORS")
-        self.status |= 2
+    def error(self, kind, ray_id):
+        self.count_errors([(kind, ray_id)])
+
+    # Count the protocol errors of one cycle
+    # The hardware counts up to one error of each kind per cycle, and a STATUS
+    # write can meet them, so the caller names the kinds and rays of a cycle.
+    def count_errors(self, errors, status_write=0):
+        rays = {}
+        for kind, ray_id in errors:
+            if kind not in (COMMAND_ERROR, RAY_ERROR, NODE_ERROR) or kind in rays:
+                raise ValueError(f"error kind {kind} is unknown or given twice in one cycle")
+            rays[kind] = ray_id & 0x3F
+        clear = status_write & 3
+
+        # Load the first error, or one that meets a clear of STATUS bit 1
+        if rays and (not self.status & 2 or clear & 2):
+            self.error_kinds = sum(1 << kind for kind in rays)
+            self.error_ray = rays[min(rays)]
+        elif clear & 2:
+            self.error_kinds = self.error_ray = 0
+
+        # Count them, and let a set win over the clear
+        self.count("ERRORS", len(rays))
+        self.status &= ~clear & 3
+        if rays:
+            self.status |= 2
 
     def ray(self, ray_id):
         return self.rays.get(ray_id)
@@ -135,7 +163,7 @@ class Tlas:
             return
 
         # Overwrite the save and restart the stack, but keep the spills in flight
-        self.error()
+        self.error(RAY_ERROR, ray_id)
         ray.record = record
         ray.mask = unpack_ray(record)["mask"]
         ray.reset_stack()
@@ -145,7 +173,7 @@ class Tlas:
         address = (self.node_base + index * 64) & LINE_MASK
         pending = self.node_pending.setdefault(ray_id, [])
         if pending:
-            self.error()
+            self.error(NODE_ERROR, ray_id)
         self.lookups += 1
         if address not in self.node_seen:
             self.node_seen.add(address)
@@ -227,7 +255,7 @@ class Tlas:
         closes = self.command_closes.setdefault(ray_id, deque())
         ray = self.rays.get(ray_id)
         if ray is None or ray.state != ACTIVE:
-            self.error()
+            self.error(COMMAND_ERROR, ray_id)
             queue.append({ERROR})
             closes.append(False)
             return
@@ -239,7 +267,7 @@ class Tlas:
         ray.instances_unanswered += 1
         closes.append(True)
         if ray.instances_unanswered > 1:
-            self.error()
+            self.error(COMMAND_ERROR, ray_id)
             queue.append({ERROR})
             return
         address = (self.instance_base + instance * 64) & LINE_MASK
@@ -328,7 +356,7 @@ class Tlas:
                 self.instance_epoch = self.memory.time
                 self.instance_seen = set()
         elif address == 0x20:
-            self.status &= ~value & 3
+            self.count_errors((), value)
         else:
             bases = {0x08: ("node_base", 0, MASK32), 0x0C: ("node_base", 32, 0x3FF),
                      0x10: ("instance_base", 0, MASK32), 0x14: ("instance_base", 32, 0x3FF),
@@ -342,13 +370,15 @@ class Tlas:
         """Return the value, or (low, high) where only bounds are known."""
         address &= 0xFC
         if address == 0x00:
-            return 0x544C0001
+            return 0x544C0002
         if 0x08 <= address <= 0x1C:
             name = ("node_base", "instance_base", "stack_base")[(address - 0x08) // 8]
             value = getattr(self, name)
             return value & MASK32 if address & 4 == 0 else (value >> 32) & 0x3FF
         if address == 0x20:
             return self.status
+        if address == 0x50:
+            return (self.status >> 1 & 1) << 31 | self.error_ray << 8 | self.error_kinds
         name = REGISTER_NAMES.get(address)
         if name is None:
             return 0
