@@ -146,6 +146,14 @@ def expect_mismatch(action):
     return False
 
 
+def expect_exception(kind, action):
+    try:
+        action()
+    except kind:
+        return True
+    return False
+
+
 def ray_record(ray_id, mask=0xFF):
     one = 0x3F800000
     return pack_ray([one, 0x40000000, 0x40400000], [0, 0x80000000, one], 0, 0x42C80000,
@@ -295,6 +303,101 @@ def scenario_invalidate():
     check("misses are at least the first touches", model.register_read(0x30)[0] == 3)
 
 
+def error_info(model):
+    return model.register_read(0x50)
+
+
+def info_value(kinds, ray_id):
+    return 1 << 31 | ray_id << 8 | kinds
+
+
+def scenario_error_info():
+    model = tm.Tlas()
+    check("ID reads version 2", model.register_read(0x00) == 0x544C0002)
+    check("ERROR_INFO reads 0 after reset", error_info(model) == 0)
+    valid_mismatches = []
+
+    def step(action):
+        action()
+        if error_info(model) >> 31 != model.register_read(0x20) >> 1 & 1:
+            valid_mismatches.append(f"{error_info(model):#x}")
+
+    # Raise each kind alone through its own path
+    step(lambda: model.accept_command(21, False, 0))
+    check("a command ERROR alone reads kind 0 and its ray",
+          error_info(model) == info_value(0b001, 21), f"{error_info(model):#x}")
+    model = tm.Tlas()
+    step(lambda: model.accept_ray(ray_record(34)))
+    step(lambda: model.accept_ray(ray_record(34)))
+    check("a ray record for an active ID alone reads kind 1 and its ray",
+          error_info(model) == info_value(0b010, 34), f"{error_info(model):#x}")
+    model = tm.Tlas()
+    step(lambda: model.accept_node_lookup(47, 1))
+    step(lambda: model.accept_node_lookup(47, 2))
+    check("a second node lookup alone reads kind 2 and its ray",
+          error_info(model) == info_value(0b100, 47), f"{error_info(model):#x}")
+
+    # Count several kinds in one cycle, listed highest kind first
+    model = tm.Tlas()
+    step(lambda: model.count_errors([(tm.NODE_ERROR, 40), (tm.RAY_ERROR, 9)]))
+    check("a ray and a node error in one cycle give both kinds and the ray record's ray",
+          error_info(model) == info_value(0b110, 9) and model.counters["ERRORS"] == 2,
+          f"{error_info(model):#x}, ERRORS {model.counters['ERRORS']}")
+    model = tm.Tlas()
+    step(lambda: model.count_errors([(tm.NODE_ERROR, 40), (tm.COMMAND_ERROR, 17)]))
+    check("a command and a node error in one cycle give both kinds and the command's ray",
+          error_info(model) == info_value(0b101, 17) and model.counters["ERRORS"] == 2,
+          f"{error_info(model):#x}, ERRORS {model.counters['ERRORS']}")
+    model = tm.Tlas()
+    step(lambda: model.count_errors([(tm.NODE_ERROR, 40), (tm.RAY_ERROR, 9),
+                                     (tm.COMMAND_ERROR, 63)]))
+    check("three kinds in one cycle give all three and the command's ray, counted three times",
+          error_info(model) == info_value(0b111, 63) and model.counters["ERRORS"] == 3,
+          f"{error_info(model):#x}, ERRORS {model.counters['ERRORS']}")
+
+    # Hold the first error while STATUS bit 1 stays set
+    model = tm.Tlas()
+    step(lambda: model.accept_command(5, False, 0))
+    step(lambda: model.accept_ray(ray_record(6)))
+    step(lambda: model.accept_ray(ray_record(6)))
+    step(lambda: model.count_errors([(tm.COMMAND_ERROR, 7), (tm.NODE_ERROR, 8)]))
+    check("later errors while valid leave ERROR_INFO and are counted in ERRORS",
+          error_info(model) == info_value(0b001, 5) and model.counters["ERRORS"] == 4,
+          f"{error_info(model):#x}, ERRORS {model.counters['ERRORS']}")
+    step(lambda: model.register_write(0x20, 1))
+    check("a clear of STATUS bit 0 alone leaves ERROR_INFO",
+          error_info(model) == info_value(0b001, 5), f"{error_info(model):#x}")
+    step(lambda: model.count_errors([(tm.RAY_ERROR, 3)], status_write=1))
+    check("an error meeting a clear of STATUS bit 0 alone does not load",
+          error_info(model) == info_value(0b001, 5), f"{error_info(model):#x}")
+
+    # Clear STATUS bit 1 in the cycle of a new error
+    step(lambda: model.count_errors([(tm.NODE_ERROR, 33)], status_write=2))
+    check("a clear meeting a new error leaves STATUS bit 1 set",
+          model.register_read(0x20) & 2 == 2 and model.counters["ERRORS"] == 6,
+          f"STATUS {model.register_read(0x20):#x}, ERRORS {model.counters['ERRORS']}")
+    check("a clear meeting a new error loads that error",
+          error_info(model) == info_value(0b100, 33), f"{error_info(model):#x}")
+
+    # Clear STATUS bit 1 in a cycle with no error
+    step(lambda: model.register_write(0x20, 2))
+    check("a clear with no error clears STATUS bit 1 and ERROR_INFO",
+          model.register_read(0x20) & 2 == 0 and error_info(model) == 0,
+          f"STATUS {model.register_read(0x20):#x}, ERROR_INFO {error_info(model):#x}")
+    step(lambda: model.accept_command(12, False, 0))
+    check("the next error after a clear loads again",
+          error_info(model) == info_value(0b001, 12), f"{error_info(model):#x}")
+
+    # Clear everything by the core reset
+    step(model.reset)
+    check("the core reset clears ERROR_INFO", error_info(model) == 0, f"{error_info(model):#x}")
+    check("the valid bit equals STATUS bit 1 after every step", not valid_mismatches,
+          ", ".join(valid_mismatches))
+    check("an error kind given twice in one cycle is refused",
+          expect_exception(ValueError, lambda: model.count_errors([(tm.RAY_ERROR, 1),
+                                                                   (tm.RAY_ERROR, 2)])))
+
+
 def main():
     parser = argparse.ArgumentParser()
     root = os.path.dirname(HERE)
@@ -318,7 +421,7 @@ def main():
                 check(f"vectors {path}", False, "missing")
 
     for scenario in (scenario_stack, scenario_overflow, scenario_commands, scenario_retire,
-                     scenario_invalidate):
+                     scenario_invalidate, scenario_error_info):
         print(f"running {scenario.__name__}")
         try:
             scenario()
