@@ -731,14 +731,14 @@ retiring ID, a second unanswered node lookup) are registered as flags in
 every cycle, masked with the stall, and ERRORS counts from the flags. The ray
 table sends the ray of the command or of the record with each of its two
 events, and the node cache the ray in its stage 1 with its event. Beside the
-flags a 6-bit register takes in every cycle the ray of the lowest event
-raised. It selects on the events before the stall mask, so its path is no
-longer than that of the flags, and its value is used only with a flag set.
+flags, three 6-bit registers take each kind's ray in every cycle, straight
+from the units' registers, so their paths are shorter than those of the flags.
+Their values are used only with a flag set.
 
 ERROR_INFO itself is 9 bits, the three kinds and the ray, behind a clock gate
 of its own whose enable is the load, a write of 1 to STATUS bit 1, or reset.
-It loads the flags and the ray when a flag is set and STATUS bit 1 is either
-clear or written with 1 in that cycle. Otherwise a gated edge gives it 0, as
+It loads the flags and the ray of the lowest flag set when a flag is set and
+STATUS bit 1 is either clear or written with 1 in that cycle. Otherwise a gated edge gives it 0, as
 for a clear without an error and for reset. The valid bit has no flop of its
 own. Bit 31 reads STATUS bit 1, so the two are equal in every cycle.
 
@@ -2260,6 +2260,6 @@ slack.
 
 Release 1.2 adds one clock gate in ``u_csr`` (``u_error_info_gate``) over the
 9 bits of ERROR_INFO, enabled by its load, a write of 1 to STATUS bit 1 or
-reset, and the 6-bit ray register beside the error flags, which loads in every
-cycle and has neither enable nor gate. The figures in this section were taken
+reset, and the three 6-bit ray registers beside the error flags, which load in
+every cycle and have neither enable nor gate. The figures in this section were taken
 before release 1.2 and do not include them.
