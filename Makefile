@@ -125,6 +125,21 @@ ECO_SETTINGS = FUNCTIONAL_ECO=1 BUILD=$(ECO_BUILD) SYNTH_DIR=$(ECO_BUILD) RTL_DI
   BENCH_TB=$(ECO_BUILD)/tb BENCH_DESIGN=eco/design.json BENCH_RATES_DIR=$(ECO_BUILD)/bench_rates \
   SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 
+# The ECO's hand-off views against release 1.1's: the abstract byte for byte,
+# and the timing models arc by arc, for the pins that MODEL_DIFF_PINS matches
+MODEL_DIFF_PINS ?= .*
+MODEL_DIFF_TOLERANCE ?= 0.5
+
+.PHONY: model-diff
+model-diff:
+	@cmp $(ECO_BASE)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef \
+	  && echo "model-diff: $(DESIGN).lef is release 1.1's byte for byte"
+	@for model in ss ff shift_ss shift_ff; do \
+	  echo "model-diff: $(DESIGN)_$$model.lib"; \
+	  python3 flow/model_diff.py $(ECO_BASE)/views/$(DESIGN)_$$model.lib $(ECO_BUILD)/views/$(DESIGN)_$$model.lib \
+	    --pins '$(MODEL_DIFF_PINS)' --tolerance $(MODEL_DIFF_TOLERANCE) || exit 1; \
+	done
+
 # The base to its routed database, then the ECO
 eco-layout: $(ECO_BUILD)/rtl/.patched
 	$(MAKE) eco
@@ -566,9 +581,11 @@ bench-rates:
 
 # Continuous integration: the flow at full size through routing and the ECO,
 # the early sign-off on the placed layout, the flow gate, the proof that the
-# flow's last netlist equals the RTL, and the function checks with coverage
+# flow's last netlist equals the RTL, the function checks with coverage, and
+# release 1.2's functional ECO with its proof against the patched RTL and the
+# sign-off's bench on the patched RTL and bench
 # The early sign-off runs beside the later stages, because it needs only the
-# placed layout and takes longest.
+# placed layout and takes longest; the ECO's bench runs beside the ECO stage.
 CI_LAST ?= 5_eco
 
 .PHONY: ci
@@ -587,8 +604,18 @@ ci:
 	$(MAKE) cts route eco
 	@echo "ci: flow gate"
 	python3 flow/ci_gate.py --reports $(BUILD)/reports --pending signoff/pending --stage $(CI_LAST)
+	@echo "ci: release 1.2 sources, and the sign-off's bench on them, log $(CI_DIR)/eco_bench.log"
+	$(MAKE) eco-sources
+	@rm -f $(CI_DIR)/eco_bench.status
+	(signoff run $(ECO_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco_bench > $(CI_DIR)/eco_bench.log 2>&1; \
+	  echo $$? > $(CI_DIR)/eco_bench.status) &
+	@echo "ci: functional ECO on the routed layout"
+	$(MAKE) $(ECO_SETTINGS) synth eco-function
+	python3 flow/ci_gate.py --reports $(ECO_BUILD)/reports --pending signoff/pending --stage 5_eco
+	@echo "ci: equivalence of the ECO netlist with the patched RTL"
+	$(MAKE) $(ECO_SETTINGS) equiv EQUIV_NETLIST=$(ECO_BUILD)/eco/eco.v
 	@echo "ci: own checks on bad inputs"
-	tests/checks/bad_inputs.sh $(BUILD) $(CI_LAST)
+	tests/checks/bad_inputs.sh $(BUILD) $(CI_LAST) $(ECO_BUILD)
 	@echo "ci: equivalence of the $(CI_LAST) netlist"
 	$(MAKE) $(SCAN_DIR)/$(CI_LAST).v SCAN_STAGE=$(CI_LAST)
 	$(MAKE) equiv EQUIV_NETLIST=$(SCAN_DIR)/$(CI_LAST).v
@@ -596,6 +623,10 @@ ci:
 	$(MAKE) bench-slices BENCH_SLICES=6
 	@echo "ci: lock, design, bench, mutants and coverage"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/function
+	@echo "ci: waiting for the ECO's bench"
+	@while [ ! -s $(CI_DIR)/eco_bench.status ]; do sleep 20; done
+	@cat $(CI_DIR)/eco_bench.log
+	@test "$$(cat $(CI_DIR)/eco_bench.status)" = 0 || { echo "ci: the ECO's bench failed"; exit 1; }
 	@echo "ci: waiting for the early sign-off"
 	@while [ ! -s $(CI_DIR)/early.status ]; do sleep 20; done
 	@cat $(CI_DIR)/early.log
