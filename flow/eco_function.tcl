@@ -98,8 +98,13 @@ proc eco_cell {name master pins} {
   lappend new_insts $inst
 }
 
+# Name a new register as the base names its own, with escaped brackets
+# Left bare, the brackets of a bit read as a bus index in the DEF and the
+# parasitics, and the sign-off found the new flops' nets without parasitics.
 proc eco_sequential {name master clock_kind clock_name scan gate pins} {
   global new_insts new_sequential
+  set name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+  set clock_name [string map [list "\[" "\\\[" "\]" "\\\]"] $clock_name]
   set inst [odb::dbInst_create [ord::get_db_block] [find_master $master] $name]
   connect_pins $inst $pins
   lappend new_insts $inst
