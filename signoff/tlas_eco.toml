@@ -247,5 +247,10 @@ fails = "bench"
 
 [[fault]]
 name = "error_info_keeps_last"
-build = "sh tests/faults/eco_last_error.sh"
+build = "sh tests/faults/eco_rtl_fault.sh tests/faults/eco_last_error.patch"
+fails = "bench"
+
+[[fault]]
+name = "error_info_ignores_clear"
+build = "sh tests/faults/eco_rtl_fault.sh tests/faults/eco_first_error.patch"
 fails = "bench"
