@@ -542,8 +542,26 @@ proc route_changed {insts} {
     incr count
   }
   global_route -end_incremental
+
+  # Hold the clock nets that keep their sinks while the router runs
+  # Marked special, their wires are obstacles that the router does not move.
+  # Routed first, or marked dont-touch, they still lost vias and short pieces of
+  # wire around the new cells (8 nets, the register block's gated counter
+  # clocks among them, in runs 48 to 50). The check afterwards covers them
+  # again as plain nets.
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched_nets [$net getName]]} {
+      $net setSpecial
+      lappend held $net
+    }
+  }
   file delete $report_dir/5_eco_drc.rpt
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report_dir/5_eco_drc.rpt
+  foreach net $held {
+    $net clearSpecial
+  }
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -check_only -output_drc $report_dir/5_eco_check.rpt
   return $count
 }
 
