@@ -667,13 +667,38 @@ ir-map: flow/ir_map.py
 	@mkdir -p $(dir $(IR_MAP))
 	python3 flow/ir_map.py --ir $(IR_DIR) --def $(IR_DEF) --out $(IR_MAP)
 
+# Sampled DRC draws, one sign-off run of the drc check for each seed of
+# DRC_SEEDS, one after another, each in its own folder under DRC_OUT; the seed
+# 'default' is the draw of a run without --seed
+DRC_SEEDS ?=
+DRC_OUT ?= build/signoff/drc_seeds
+DRC_CORES ?= 2
+
+.PHONY: drc-draws
+drc-draws:
+	@test -n "$(DRC_SEEDS)" || { echo "drc-draws FAIL: no seeds, set DRC_SEEDS"; exit 1; }
+	@mkdir -p $(DRC_OUT)
+	@for seed in $(DRC_SEEDS); do \
+	  echo "drc-draws: seed $$seed started $$(date -u +%H:%M:%S)"; start=$$(date +%s); \
+	  if [ $$seed = default ]; then draw=; else draw="--seed $$seed"; fi; \
+	  signoff run $(SIGNOFF_CONFIG) --only drc $$draw -j $(DRC_CORES) --out $(DRC_OUT)/seed_$$seed \
+	    > $(DRC_OUT)/seed_$$seed.log 2>&1; \
+	  verdict=$$(tail -n 1 $(DRC_OUT)/seed_$$seed.log); \
+	  echo "drc-draws: seed $$seed $$verdict after $$(( $$(date +%s) - start )) s"; \
+	  test "$$verdict" = "SIGNOFF PARTIAL" || { echo "drc-draws FAIL: seed $$seed, see $(DRC_OUT)/seed_$$seed.log"; exit 1; }; \
+	done
+	@echo "drc-draws PASS"
+
 # Windows of the die that the sign-off's sampled DRC has drawn, over the runs given
-# as SEED=FOLDER (each a drc folder of a sign-off run); needs a Python with the
-# KLayout module, such as $PYTHON_EXE.
-DRC_RUNS ?= default=build/signoff/$(DESIGN)/drc
+# as SEED=FOLDER (each a drc folder of a sign-off run), by default the draws of
+# DRC_SEEDS; needs a Python with the KLayout module, such as $PYTHON_EXE. The DEF
+# is read for the die alone and is no prerequisite, so that a copied layout is
+# never rebuilt from synthesis on.
+DRC_RUNS ?= $(if $(DRC_SEEDS),$(foreach seed,$(DRC_SEEDS),$(seed)=$(DRC_OUT)/seed_$(seed)/drc),default=build/signoff/$(DESIGN)/drc)
+DRC_DEF ?= $(BUILD)/1_floorplan.def
 DRC_MAP ?= build/signoff/drc_windows.txt
 
 .PHONY: drc-windows
-drc-windows: $(BUILD)/1_floorplan.def
+drc-windows:
 	@mkdir -p $(dir $(DRC_MAP))
-	$${PYTHON_EXE:-python3} flow/drc_windows.py --def $(BUILD)/1_floorplan.def --map $(DRC_MAP) $(DRC_RUNS)
+	$${PYTHON_EXE:-python3} flow/drc_windows.py --def $(DRC_DEF) --map $(DRC_MAP) $(DRC_RUNS)
