@@ -685,7 +685,7 @@ drc-draws:
 	    > $(DRC_OUT)/seed_$$seed.log 2>&1; \
 	  verdict=$$(tail -n 1 $(DRC_OUT)/seed_$$seed.log); \
 	  echo "drc-draws: seed $$seed $$verdict after $$(( $$(date +%s) - start )) s"; \
-	  test "$$verdict" = "SIGNOFF PARTIAL" || { echo "drc-draws FAIL: seed $$seed, see $(DRC_OUT)/seed_$$seed.log"; exit 1; }; \
+	  case "$$verdict" in "SIGNOFF PARTIAL "*) ;; *) echo "drc-draws FAIL: seed $$seed, see $(DRC_OUT)/seed_$$seed.log"; exit 1;; esac; \
 	done
 	@echo "drc-draws PASS"
 
