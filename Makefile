@@ -649,11 +649,16 @@ PICTURE_DEF ?= $(BUILD)/$(README_STAGE).def
 # The committed pictures are drawn with PICTURE_OUT=doc/images/NAME.png
 PICTURE_OUT ?= $(BUILD)/regions.png
 PICTURE_TITLE ?= $(notdir $(basename $(PICTURE_DEF))), drawn by make region-picture
+# PICTURE_BASE marks the cells that another DEF lacks, and PICTURE_WINDOW
+# (x0,y0,x1,y1 in um) draws only that part of the die
+PICTURE_BASE ?=
+PICTURE_WINDOW ?=
 
 .PHONY: region-picture
 region-picture: $(PICTURE_DEF) flow/region_picture.py
 	@mkdir -p $(LOGS)
 	klayout -zz -r flow/region_picture.py -rd def=$(PICTURE_DEF) -rd out=$(PICTURE_OUT) -rd "title=$(PICTURE_TITLE)" \
+	  $(if $(PICTURE_BASE),-rd base=$(PICTURE_BASE)) $(if $(PICTURE_WINDOW),-rd window=$(PICTURE_WINDOW)) \
 	  > $(LOGS)/region_picture.log 2>&1 || { tail -n 20 $(LOGS)/region_picture.log; exit 1; }
 	@grep "^region picture" $(LOGS)/region_picture.log
 

@@ -11,6 +11,8 @@ import pya
 def_file = globals()["def"]
 out_file = globals()["out"]
 title = globals().get("title", "")
+base_file = globals().get("base", "")
+window = [float(value) for value in globals().get("window", "").split(",") if value]
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
 # Name the units: key, legend label, colour
@@ -34,6 +36,7 @@ categories = [
     ("hold", "hold buffers", "#b8b8b8"),
     ("repair", "timing repair cells and port buffers", "#707070"),
     ("unknown", "not attributed", "#ff00ff"),
+    ("added", "cells that the ECO added", "#ff0000"),
 ]
 
 units_by_prefix = {
@@ -210,6 +213,18 @@ for links in (fanin, fanout):
 for name, key in category.items():
     if key is None:
         category[name] = attributed.get(name, "unknown")
+
+# Mark the cells that a base layout lacks, such as those of a functional ECO
+if base_file:
+    with open(base_file) as handle:
+        text = handle.read()
+    start = text.index("\nCOMPONENTS ")
+    base_names = set(name.replace("\\", "") for name in
+                     re.findall(r"^\s*- (\S+) ", text[start:text.index("END COMPONENTS", start)], re.M))
+    for name in components:
+        if name not in base_names and not components[name][0].startswith(("FILLER", "DECAP")):
+            category[name] = "added"
+    print("region picture: %d cells are not in %s" % (sum(1 for key in category.values() if key == "added"), base_file))
 print("region picture: %d unnamed cells, %d of them attributed by connection"
       % (sum(1 for name in components if unit_of(name) is None),
          sum(1 for name in components if unit_of(name) is None and name in attributed)))
@@ -331,31 +346,35 @@ for name, (master, x, y, orient) in components.items():
         continue
     top.shapes(layers[category[name]]).insert(box)
 
-# Draw the legend east of the die, one swatch a unit
-legend_x = die[2] + 8
-legend_y = die[3] - 6
-step = 9.0
+# Draw the legend east of the die or the window, one swatch a unit
+# A window is drawn at 16 pixels a micron, the die at 4.
+frame = window if window else die
+scale = 16.0 if window else 4.0
+unit = 4.0 / scale
+legend_x = frame[2] + 8 * unit
+legend_y = frame[3] - 6 * unit
+step = 9.0 * unit
 shown = [(key, label) for key, label, _ in categories if placed.get(key)]
 for row, (key, label) in enumerate(shown):
     y = legend_y - row * step
-    top.shapes(layers[key]).insert(pya.DBox(legend_x, y - 2.5, legend_x + 6, y + 2.5))
-    top.shapes(text_layer).insert(pya.DText("%s (%d)" % (label, len(placed[key])), legend_x + 9, y - 2))
+    top.shapes(layers[key]).insert(pya.DBox(legend_x, y - 2.5 * unit, legend_x + 6 * unit, y + 2.5 * unit))
+    top.shapes(text_layer).insert(pya.DText("%s (%d)" % (label, len(placed[key])), legend_x + 9 * unit, y - 2 * unit))
 y = legend_y - len(shown) * step
-top.shapes(macro_layer).insert(pya.DBox(legend_x, y - 2.5, legend_x + 6, y + 2.5))
-top.shapes(text_layer).insert(pya.DText("SRAM macro: node data (way w, part p),", legend_x + 9, y - 2))
+top.shapes(macro_layer).insert(pya.DBox(legend_x, y - 2.5 * unit, legend_x + 6 * unit, y + 2.5 * unit))
+top.shapes(text_layer).insert(pya.DText("SRAM macro: node data (way w, part p),", legend_x + 9 * unit, y - 2 * unit))
 y -= step * 0.8
-top.shapes(text_layer).insert(pya.DText("node tag, instance data and tag (inst),", legend_x + 9, y - 2))
+top.shapes(text_layer).insert(pya.DText("node tag, instance data and tag (inst),", legend_x + 9 * unit, y - 2 * unit))
 y -= step * 0.8
-top.shapes(text_layer).insert(pya.DText("ray save, short stack", legend_x + 9, y - 2))
+top.shapes(text_layer).insert(pya.DText("ray save, short stack", legend_x + 9 * unit, y - 2 * unit))
 y -= step
-top.shapes(region_layer).insert(pya.DBox(legend_x, y - 2.5, legend_x + 6, y + 2.5))
-top.shapes(text_layer).insert(pya.DText("placement region", legend_x + 9, y - 2))
+top.shapes(region_layer).insert(pya.DBox(legend_x, y - 2.5 * unit, legend_x + 6 * unit, y + 2.5 * unit))
+top.shapes(text_layer).insert(pya.DText("placement region", legend_x + 9 * unit, y - 2 * unit))
 y -= step
-top.shapes(pin_layer).insert(pya.DBox(legend_x + 2, y - 1, legend_x + 4, y + 1))
-top.shapes(text_layer).insert(pya.DText("signal pin", legend_x + 9, y - 2))
+top.shapes(pin_layer).insert(pya.DBox(legend_x + 2 * unit, y - unit, legend_x + 4 * unit, y + unit))
+top.shapes(text_layer).insert(pya.DText("signal pin", legend_x + 9 * unit, y - 2 * unit))
 if title:
-    top.shapes(text_layer).insert(pya.DText(title, die[0], die[3] + 4))
-legend_width = 125.0
+    top.shapes(text_layer).insert(pya.DText(title, frame[0], frame[3] + 4 * unit))
+legend_width = 125.0 * unit
 
 # Render at 4 pixels a micron
 view = pya.LayoutView()
@@ -392,7 +411,7 @@ add_layer(layout.get_info(macro_layer), "#000000", "#000000", 1, 2)
 add_layer(layout.get_info(pin_layer), "#000000", "#000000", 0)
 add_layer(layout.get_info(text_layer), "#000000", "#000000", 0)
 view.max_hier()
-box = pya.DBox(die[0] - 3, die[1] - 3, die[2] + legend_width, die[3] + (12 if title else 3))
+box = pya.DBox(frame[0] - 3 * unit, frame[1] - 3 * unit, frame[2] + legend_width, frame[3] + (12 if title else 3) * unit)
 view.zoom_box(box)
-view.save_image(out_file, int(round(box.width() * 4)), int(round(box.height() * 4)))
+view.save_image(out_file, int(round(box.width() * scale)), int(round(box.height() * scale)))
 print("region picture: wrote %s" % out_file)
