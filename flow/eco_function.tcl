@@ -280,6 +280,14 @@ foreach item $new_sequential {
     puts "eco: [$inst getName] on clock net [$net getName] beside [$found getName]"
   }
   if {$gate} {
+    # Size the gate for its sinks
+    # The repair leaves clock nets alone, and in run 48 a gate of drive 1 gave
+    # its 9 flops 86 ps of clock slew at TT, over the 60 ps limit.
+    set sinks [llength [lsearch -all -exact [lmap entry $new_sequential {lindex $entry 2}] [$inst getName]]]
+    set drive [expr {$sinks <= 2 ? 1 : ($sinks <= 4 ? 2 : ($sinks <= 6 ? 3 : 4))}]
+    set master [regsub {^ICGx[0-9]+_} [[$inst getMaster] getName] "ICGx${drive}_"]
+    $inst swapMaster [find_master $master]
+    puts "eco: [$inst getName] is $master for its $sinks sinks"
     set near [lindex [nearest $base_gates $x $y] 0]
     set net [[$near findITerm SE] getNet]
     [$inst findITerm SE] connect $net
