@@ -140,6 +140,14 @@ model-diff:
 	    --pins '$(MODEL_DIFF_PINS)' --tolerance $(MODEL_DIFF_TOLERANCE) || exit 1; \
 	done
 
+# Nets that the ECO changed against release 1.1's routed DEF: at most
+# NET_CHANGES_LIMIT, and no clock net routed anew unless its pins changed
+NET_CHANGES_LIMIT ?= 1000
+
+.PHONY: net-changes
+net-changes:
+	python3 flow/net_changes.py --start $(ECO_BASE)/5_eco.def --final $(ECO_BUILD)/5_eco.def --limit $(NET_CHANGES_LIMIT)
+
 # The base to its routed database, then the ECO
 eco-layout: $(ECO_BUILD)/rtl/.patched
 	$(MAKE) eco
@@ -454,8 +462,11 @@ signoff:
 	  step readback $(MAKE) $(ECO_SETTINGS) readback; \
 	  step sdc-readback $(MAKE) $(ECO_SETTINGS) sdc-readback; \
 	  step spef-correlation $(MAKE) $(ECO_SETTINGS) spef-correlation; \
+	  step net-changes $(MAKE) net-changes; \
+	  step model-diff $(MAKE) model-diff; \
 	else \
-	  skipped sign-off scan-sim targets shift-ports check-floorplan equiv readback sdc-readback spef-correlation; \
+	  skipped sign-off scan-sim targets shift-ports check-floorplan equiv readback sdc-readback spef-correlation \
+	    net-changes model-diff; \
 	fi; \
 	step xprop $(MAKE) $(ECO_SETTINGS) xprop; \
 	step bench-rates $(MAKE) $(ECO_SETTINGS) bench-rates; \

@@ -137,6 +137,18 @@ if [ -f "$build/5_eco.def" ] && [ -f "$eco_build/synth.v" ]; then
     ECO_BASE="$work/eco_base" LAYOUT_THREADS=4 eco-function
 fi
 
+# Clock nets of the ECO, once its layout is built
+if [ -f "$eco_build/5_eco.def" ]; then
+  echo "bad inputs: nets changed by the ECO"
+  clock_net=$(awk '/^NETS /{ nets = 1 } nets && /^    - / { name = $2 } nets && /USE CLOCK/ && name !~ /^clknet_leaf/ { print name; exit }' "$eco_build/5_eco.def")
+  awk -v net="$clock_net" '$1 == "-" { current = $2 } current == net && !done && /NEW M[0-9] \( [0-9]+ / { sub(/NEW M[0-9] \( /, "&1"); done = 1 } { print }' \
+    "$eco_build/5_eco.def" > "$work/moved_clock.def"
+  expect_fail net_clock "clock nets were routed anew" python3 flow/net_changes.py --start "$build/5_eco.def" \
+    --final "$work/moved_clock.def"
+  expect_fail net_limit "more than 10" python3 flow/net_changes.py --start "$build/5_eco.def" \
+    --final "$eco_build/5_eco.def" --limit 10
+fi
+
 echo "bad inputs: $failures check(s) passed a bad input"
 test "$failures" = 0 && rm -rf "$work"
 test "$failures" = 0
