@@ -4,7 +4,7 @@ tlas,bench_slice_cycles_per_ray,18
 tlas,cell_area_um2,14841.5
 tlas,core_area_um2,55537.4
 tlas,die_area_um2,57635.8
-tlas,excepted_endpoints,18488
+tlas,excepted_endpoints,18548
 tlas,exceptions,32
 tlas,hold_slack_ns,0.009427
 tlas,max_delays_ns,5.68
