@@ -96,6 +96,7 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.def $(BUILD)/scan_chains.txt &: $(call stamps,
 	ECO_BASE_DIR=$(ECO_BASE) ECO_START_SHA=$(ECO_START_SHA) $(call layout,flow/eco_function.tcl,$(LOGS)/5_eco.log) \
 	  || { grep -E "^FAIL eco|^eco-patch FAIL" $(LOGS)/5_eco.log; exit 1; }
 	@grep -E "^eco(-patch)?: " $(LOGS)/5_eco.log | grep -v -E "clock net|test enable|^eco-patch: (added|changed)"
+	cp $(ECO_BASE)/reports/1_floorplan.txt $(BUILD)/reports/1_floorplan.txt
 
 endif
 
