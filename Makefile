@@ -126,13 +126,15 @@ ECO_SETTINGS = FUNCTIONAL_ECO=1 BUILD=$(ECO_BUILD) SYNTH_DIR=$(ECO_BUILD) RTL_DI
   BENCH_TB=$(ECO_BUILD)/tb BENCH_DESIGN=eco/design.json BENCH_RATES_DIR=$(ECO_BUILD)/bench_rates \
   SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 
-# The ECO's hand-off views against release 1.1's: the abstract byte for byte,
-# and the timing models arc by arc, for the pins that MODEL_DIFF_PINS matches
+# The ECO's hand-off views against release 1.1's, which are built first: the
+# abstract byte for byte, and the timing models arc by arc, for the pins that
+# MODEL_DIFF_PINS matches
 MODEL_DIFF_PINS ?= .*
 MODEL_DIFF_TOLERANCE ?= 0.5
 
 .PHONY: model-diff
 model-diff:
+	$(MAKE) views
 	@cmp $(ECO_BASE)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef \
 	  && echo "model-diff: $(DESIGN).lef is release 1.1's byte for byte"
 	@for model in ss ff shift_ss shift_ff; do \
