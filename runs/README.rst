@@ -98,6 +98,22 @@ below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 44  | b62fdb6| 3       | 90616 | ECO     | +4.3   | +23.4  | 10.2   | 16       | 0     | 14841.5  | 65.0  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 45  | d85ca77| 3       |       | func ECO| stopped|        |        |          |       |          |       |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 46  | d85ca77| 3       | 90773 | func ECO| -191.6 | +23.2  | 10.2   |          | 0     | 14863.1  | 65.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 47  | d85ca77| 3       | 90759 | func ECO| +2.1   | +21.5  | 10.2   |          | 0     | 14861.5  | 65.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 48  | b33c650| 3       | 90810 | func ECO| +4.0   | +23.6  | 10.2   |          | 0     | 14865.7  | 65.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 49  | b33c650| 3       | 90810 | func ECO| +4.0   | +23.6  | 10.2   |          | 0     | 14865.7  | 65.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 50  | b33c650| 3       | 90810 | func ECO| +4.0   | +23.6  | 10.2   |          | 0     | 14865.7  | 65.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 51  | c68ab8a| 3       | 90811 | func ECO| +7.8   | +27.4  | 10.2   |          | 0     | 14865.4  | 65.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 52  | cb6aeab| 3       | 90780 | func ECO| +3.3   | +24.1  | 10.2   |          | 0     | 14863.2  | 65.0  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
@@ -208,6 +224,40 @@ bench at 9 slices, which ``signoff/pending`` lists, so the run ends OPEN
 1,320 s. The commits after 987d014 change documents, records and the reasons
 of the pending list only.
 
+Sign-off 12 is ``signoff run signoff/tlas.toml --record`` on run 44, the
+layout of release 1.1, from a checkout of commit 10d9df7: SIGNOFF PASS, 28
+checks passed, and ``signoff.csv`` renewed with run 44's figures in place of
+run 41's (commit c9769e9, ``signoff_12_excerpt.txt``), so that the record
+check judges release 1.2 against release 1.1.
+
+Runs 45 to 52 are the functional ECO of release 1.2 on run 44
+(``45_functional_eco.rst``). Their WNS columns are the ECO stage's own timing,
+and their cell counts include the ECO's cells; they have no global-route
+overflow figure, since the stage routes only the nets that it changed. Runs 49
+and 50 gave a routed DEF byte for byte equal to run 48's. Run 52 is the layout
+of release 1.2 (routed DEF sha256 850410a0b889...).
+
+Sign-off 13 is ``signoff run signoff/tlas_eco.toml --record --only
+exceptions`` on run 52. The ECO adds its scanned flops to existing
+exceptions, and the record holds the exception counts exactly, so it renewed
+those three figures alone (``excepted_endpoints`` 18,548 against 18,488;
+commit 73a692c, ``signoff_13_excerpt.txt``).
+
+Sign-off 14 is the release run of 1.2: ``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of commit 73a692c beside the locked copy. Its flow rebuilt
+run 44 byte for byte, then run 52 from it (routed DEF sha256
+850410a0b889..., GDS 7c3faa16fe85..., both equal to the working tree's), in
+431 s with the views. The sign-off command ended in SIGNOFF PASS with the
+release bars: 31 checks passed, frozen (cells_added 235, cells_moved 0,
+nets_rerouted 687), faults (3 of 3), goals and record (17 of 17) among them,
+and 3 not applicable (``signoff_14_excerpt.txt``). Two own steps failed on that
+clean checkout. The targets step found no floorplan report in the ECO's build
+folder, which commit ec75702 copies there from the base, and ``make
+model-diff`` found no views of release 1.1, which ``make signoff`` builds only
+to GDS and which commit 1de7549 builds first. Both steps pass on the same
+layout in a working tree (targets: SLVT 7.52%, stall group +19.9 ps).
+Sign-off 15 repeats the release run on a clean checkout of commit 1de7549.
+
 Run 18 is ``make bench-slices`` at commit c831bea, which builds the bench on
 copies of the top with ``SLICES`` = 6 and 9. Every run passes at 6 slices with
 18.000 slice cycles per ray. At 9 slices eight runs pass and the workload fails
@@ -312,3 +362,6 @@ Records
 * `36_floorplan_by_data_flow.rst`: where each unit's cells went in run 17,
   the corridor moved to the east edge, and the floorplan on a smaller die
   (run 36).
+* `45_functional_eco.rst`: release 1.2's functional ECO on run 44, its patch,
+  the runs that placed, repaired and routed it (runs 45 to 52), and the frozen
+  layout.
