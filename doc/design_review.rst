@@ -338,6 +338,89 @@ column names the run that shows it.
        sign-off's power, 147.45 mW on run 44 against 227.87 mW in sign-off 9
 
 
+Review of the release 1.2 plan
+------------------------------
+
+The plan of release 1.2 (ERROR_INFO and ID version 2, made by a functional
+ECO on the routed layout of release 1.1) was reviewed before the change. Its
+five faults are below, with the fix made and the test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A kind-1 error on ray 5 sets STATUS bit 1 and ERROR_INFO, and a write
+       of 0x2 to STATUS meets a kind-0 error on ray 9 in one cycle. Defined
+       as the first error since STATUS bit 1 was last clear, ERROR_INFO keeps
+       ray 5; defined as loading when a write clears the bit, it takes ray 9.
+     - medium
+     - ERROR_INFO is defined by its load rule alone, so it takes the new
+       error, and its valid bit equals STATUS bit 1 in every cycle. The case
+       is a row of the interface document's requests that meet.
+     - the ``error_info`` run of the release 1.2 bench, its case of a W1C in
+       the cycle of a new error, swept over 17 clock phases: passes on the
+       patched RTL. The configuration's fault ``error_info_ignores_clear``,
+       which loads only while STATUS bit 1 is clear and so keeps the older
+       error, fails the bench, and only this case catches it.
+   * - E2
+     - The register block gates every register that has an enable, so
+       ERROR_INFO arrives behind a new clock gate. An ``except`` that names
+       only the added flops fails the frozen clock tree on the gate, and a
+       gate whose test enable is left at 0 stops its flops in shift.
+     - high
+     - The frozen ``except`` names the new clock gate with the 27 new flops,
+       and the ECO stage connects the gate's test enable to the scan enable
+       net of the nearest base clock gate.
+     - the scan shift simulation on the ECO netlist: 8 chains pass, chain 2
+       with 2,800 flops. With the new gate's test enable tied to 0 in a copy
+       of that netlist, chain 2 read 1,414 wrong bits. The frozen check
+       passes with the gate in its ``except``.
+   * - E3
+     - Synthesis, the equivalence reference, the four-state run and the bench
+       steps read ``rtl/`` and write ``build/tlas``, so the ECO's synthesis
+       either gives release 1.1's netlist or overwrites it, and the
+       equivalence step compares the ECO netlist with release 1.1's RTL.
+     - high
+     - ``RTL_DIR`` and ``SYNTH_DIR`` (and ``BENCH_TB``, ``BENCH_DESIGN``) are
+       settings whose defaults build the base unchanged. The ECO's targets
+       pass its patched copy and ``build/tlas_eco``.
+     - the equivalence proof of the ECO netlist against the patched RTL
+       passes, and the base netlist resynthesized with the defaults is
+       release 1.1's byte for byte (sha256 e60335ff...).
+   * - E4
+     - With only the limits and the bench locked, an edit of the constraints
+       or a stage script, or a patch applied in place, passes the lock while
+       ``make`` rebuilds another "1.1" layout, and the frozen check compares
+       the ECO with it.
+     - medium
+     - ``rtl/``, ``constraints/`` and the stage scripts are locked at release
+       1.1's content, and the ECO stage stops on a start DEF whose sha256 is
+       not run 44's.
+     - ``signoff lock`` failed on a copy with one changed line in
+       ``flow/eco.tcl``. The project's checks on bad inputs see the ECO stage
+       stop on a start DEF with one added comment line, and a clean checkout
+       rebuilt run 44's routed DEF byte for byte before the ECO.
+   * - E5
+     - ``runs/signoff.csv`` holds sign-off 10's figures of run 41, already
+       1.4% below run 44 in wire length, so the 2% record check is not made
+       against release 1.1.
+     - medium
+     - The ECO's configuration is named ``tlas``, and the record was renewed
+       from run 44 by a ``--record`` run before the ECO was judged (sign-off
+       12). The ECO adds its new flops to existing exceptions, and the record
+       holds the exception counts exactly, so those three figures were
+       renewed from run 52 alone (sign-off 13, ``--record --only
+       exceptions``).
+     - the record check of sign-off 14 against release 1.1's figures:
+       17 of 17 items pass, wire length 1,101,099 um against 1,091,780
+       (+0.85%) and setup +4.15 ps against +4.78 ps.
+
 Runs
 ----
 
