@@ -2,10 +2,22 @@ Trapani-TLAS integration notes
 ==============================
 
 You place ``tlas`` once per SM as a hard macro. This page lists what the SM
-integration needs beyond the interface document. The views below are those of
-release 1.1, built from run 44, which is the RTL of commit b2fe840 laid out by
-the flow of commit b62fdb6. Every figure names the run or check that made it,
-and each section says what changed against release 1.0.1 (run 17, sign-off 9).
+integration needs beyond the interface document. Release 1.2 is release 1.1
+with one register added by a functional ECO, and its views are built from run
+52. The section Release 1.2 gives what changed against release 1.1, and the
+sections after it give release 1.1's figures of run 44 (the RTL of commit
+b2fe840 laid out by the flow of commit b62fdb6), which hold for release 1.2
+wherever that section names no change. Every figure names the run or check
+that made it.
+
+Sign-off 14 is the whole sign-off of run 52 with the release bars, on a clean
+checkout of commit 73a692c that rebuilt run 44 and then run 52 byte for byte.
+Its report gives the verdict PASS, with 31 checks passed, frozen, faults and
+record among them, and the other three not applicable. It measures +4.15 ps of
+setup at SS and +9.43 ps of hold at FF, and meets the goals that release 1.1
+set: 147.43 mW against at most 205, 14,863.2 um2 of standard cells against at
+most 16,000, and a static drop of 1.63% against at most 2.0% a rail.
+
 Sign-off 11 is the whole sign-off of run 44 with the release bars. It rebuilt
 the layout from a clean checkout of commit 987d014 and got the same routed
 DEF. Its report gives the verdict PASS, with
@@ -18,6 +30,107 @@ rail, and 18 slice cycles per ray on the workload. The ``make signoff`` run
 around it passed every further step but one. The workload at 9 slices reads
 18.264 slice cycles per ray against 18.0 in that step, a miss that is listed
 as an open item (see Known limits), so the run ends OPEN.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ERROR_INFO at 0x50 and reads version 2 in ID (0x544C0002),
+by a functional ECO on release 1.1's routed layout (run 52 on run 44). Its
+load rule and the case of a STATUS clear that meets a new error are in the
+interface document. Nothing else changes at the block's boundary: the pins,
+the outline, the macros, the clocks and the port budgets are release 1.1's,
+and the sections below give release 1.1's figures of run 44 wherever this
+section names no change.
+
+Build release 1.2's views with ``make eco-release``. They go to
+``build/tlas_eco/`` and ``build/tlas_eco/views/``, under the same names as
+release 1.1's, from the ECO's routed database (``build/tlas_eco/5_eco.odb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - view of release 1.2
+     - against release 1.1
+     - read from
+   * - abstract ``views/tlas.lef``
+     - equal byte for byte: pins, outline, supply pins and obstructions
+     - ``make model-diff``
+   * - netlist ``views/tlas.v``
+     - 27 flops and 1 clock gate added, 235 cells added and 71 removed in all,
+       every other instance in place
+     - sign-off 14, frozen
+   * - timing models
+     - 5,054 of 5,100 arcs at SS and 2,398 at FF move by more than 0.5 ps; at
+       the register port 82 of 118 at SS, by at most 10.5 ps, and 77 at FF,
+       by at most 5.2 ps
+     - ``make model-diff``
+   * - clock tree arcs of ``clk``
+     - earliest +1.8 ps at SS (408.2 to 410.0 ps), latest +14.4 ps (491.9 to
+       506.3 ps)
+     - ``make model-diff``
+   * - constraints
+     - the committed constraints, resolved on the ECO layout, equal in every
+       slack (``make sdc-readback``)
+     - ``make views``
+
+Almost every arc at SS moves a little, because the clock reaches the
+registers later than in release 1.1: the clock tree arcs of ``clk`` start
+1.8 ps and end 14.4 ps later at SS, and in the sign-off's timing the register
+that the port budgets count from sees the clock 1.1 ps later (sign-off 14
+against sign-off 12). The earliest arc moves too, so the shift is not
+confined to the new sinks' leaves. It must come from the tree's upper levels,
+whose wires and cells are release 1.1's, and the new wires beside them are the
+likely cause, which was not traced further.
+The latest sinks are on the leaf that also clocks the new clock gate (the
+pass-through's north stage among them). The register port's arcs move further
+because the router moved ``reg_rdata`` wires beside the ECO's new cells, which
+sit next to the register block's read data register. The largest,
+``reg_rdata[25]``'s clock-to-output at SS, grew from 919.2 to 929.8 ps, far
+inside its 4.0 ns budget.
+
+Read back as for release 1.1, the views pass: ``make readback`` at SS and FF
+in both modes with a smallest setup margin to the budget of 75.0 ps
+(``l1_rsp_valid``, SS; 76.2 ps in release 1.1) and a smallest hold margin of
+45.1 ps (``reg_req``, FF; 44.7 ps), and ``make sdc-readback`` with every port
+and path group equal to the committed constraints. With the hand-off netlist,
+SPEF and SDC files the block's worst slack in function mode is +2.49 ps for
+setup at SS (+4.30 ps in release 1.1) and +10.15 ps for hold at FF. The setup
+figure is lower because the port budgets count from the register nearest the
+mean clock arrival, and the ECO's new sinks changed which register that is
+(see Known limits).
+
+On the workload at TT the block draws 147.43 mW in sign-off 14 (macros 101.8
+mW with their full-rate figures, flops 20.1, clock tree 11.0, other logic
+14.5), against 147.45 mW in release 1.1, and drops 1.63% (11.4 mV) on VDD and
+1.01% (7.0 mV) on VSS, against 1.63% and 1.00%. Plan your grid as the section
+Power says.
+
+The 27 new flops are in scan chain 2 ahead of ``u_csr.counters[59]``: the
+chains hold 22,216 flops, 2,773 to 2,800 a chain, as
+``build/tlas_eco/scan_chains.txt`` lists them. Chain 2 now holds an even
+number of flops and no longer inverts its data; chains 0 and 5 still do. With
+the parasitics of sign-off 14, ``make shift-ports`` gives a worst slack of
++1,689.0 ps for setup (``scan_in[0]`` at SS) and +55.1 ps for hold
+(``scan_out[6]`` at FF).
+
+Known limits of release 1.2, besides those of release 1.1 below:
+
+* The worst setup path at SS is still ``l1_rsp_data[435]`` into
+  ``u_l1_port.capture_data[435]``, now with +4.15 ps (+4.78 ps in release
+  1.1). The port budgets count from the register nearest the mean clock
+  arrival, and after the ECO the sign-off takes another register, whose clock
+  comes 1.1 ps later, so every input-port path at SS lost about that much.
+* ``make spef-correlation`` on run 52 with the parasitics of sign-off 14 gives
+  1.06 ps less setup slack on average over the 211 worst endpoints at SS with
+  the hand-off SPEF, and 19.01 ps less at one of them, ``u_csr.core_rdata[10]``
+  in the ECO's new read data cone (43.95 ps against 62.96 ps). Hold at FF
+  agrees within 5 ps at all 204 endpoints compared. Allow about 20 ps of setup
+  at SS for these differences in a flat timing run of the SM.
+* The sign-off's DRC draws 120 of the die's 600 windows a run. 13 draws on run 52, the
+  default draw of sign-off 14 and seeds chosen for cover, reached 446 of them,
+  all clean; the rest lie mostly over the macros and in fill-only corners,
+  which the draw weights least.
 
 Outline
 -------
