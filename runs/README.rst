@@ -258,6 +258,12 @@ to GDS and which commit 1de7549 builds first. Both steps pass on the same
 layout in a working tree (targets: SLVT 7.52%, stall group +19.9 ps).
 Sign-off 15 repeats the release run on a clean checkout of commit 1de7549.
 
+CI (``.ci/run`` on clean clones with an empty HOME) passed on commit 56c41c2
+in 1,387 s and on commit ec75702 in 1,331 s, with the functional ECO, its
+equivalence proof against the patched RTL, the sign-off's lock, design and
+bench checks of the ECO's configuration and the checks on bad inputs of the
+ECO's start DEF and changed nets among its steps.
+
 Run 18 is ``make bench-slices`` at commit c831bea, which builds the bench on
 copies of the top with ``SLICES`` = 6 and 9. Every run passes at 6 slices with
 18.000 slice cycles per ray. At 9 slices eight runs pass and the workload fails
