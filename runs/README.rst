@@ -250,8 +250,9 @@ run 44 byte for byte, then run 52 from it (routed DEF sha256
 431 s with the views. The sign-off command ended in SIGNOFF PASS with the
 release bars: 31 checks passed, frozen (cells_added 235, cells_moved 0,
 nets_rerouted 687), faults (3 of 3), goals and record (17 of 17) among them,
-and 3 not applicable (``signoff_14_excerpt.txt``). Two own steps failed on that
-clean checkout. The targets step found no floorplan report in the ECO's build
+and 3 not applicable (``signoff_14_excerpt.txt``). Every own step passed but
+two, besides the listed bench at 9 slices, so ``make signoff`` ended FAIL
+after 94 minutes. The targets step found no floorplan report in the ECO's build
 folder, which commit ec75702 copies there from the base, and ``make
 model-diff`` found no views of release 1.1, which ``make signoff`` builds only
 to GDS and which commit 1de7549 builds first. Both steps pass on the same
