@@ -127,8 +127,8 @@ Known limits of release 1.2, besides those of release 1.1 below:
   in the ECO's new read data cone (43.95 ps against 62.96 ps). Hold at FF
   agrees within 5 ps at all 204 endpoints compared. Allow about 20 ps of setup
   at SS for these differences in a flat timing run of the SM.
-* The sign-off's DRC draws 120 of the die's 600 windows a run. 13 draws on run 52, the
-  default draw of sign-off 14 and seeds chosen for cover, reached 446 of them,
+* The sign-off's DRC draws 120 of the die's 600 windows a run. 20 draws on run 52, the
+  default draw of sign-off 14 and 19 seeds chosen for cover, reached 484 of them,
   all clean; the rest lie mostly over the macros and in fill-only corners,
   which the draw weights least.
 
