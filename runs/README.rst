@@ -264,9 +264,8 @@ sampled DRC has drawn: the default draw of sign-off 14 and 19 seeds run with
 ``make drc-draws`` (``--only drc --seed N -j 2``, about 30 minutes each),
 484 of the 600 windows, every draw clean. The seeds were chosen for cover
 from the window lists of 99 probed seeds on run 44 (an edit of 100 cells left
-three seeds' draws unchanged, and each real draw on run 52 drew the windows
-that its probe listed); the cover of every window that any probed seed reached
-takes 63 draws.
+three seeds' draws unchanged there); the cover of every window that any probed
+seed reached takes 63 draws.
 
 CI (``.ci/run`` on clean clones with an empty HOME) passed on commit 56c41c2
 in 1,387 s and on commit ec75702 in 1,331 s, with the functional ECO, its
