@@ -16,7 +16,10 @@ Its report gives the verdict PASS, with 31 checks passed, frozen, faults and
 record among them, and the other three not applicable. It measures +4.15 ps of
 setup at SS and +9.43 ps of hold at FF, and meets the goals that release 1.1
 set: 147.43 mW against at most 205, 14,863.2 um2 of standard cells against at
-most 16,000, and a static drop of 1.63% against at most 2.0% a rail.
+most 16,000, and a static drop of 1.63% against at most 2.0% a rail. Sign-off
+15 repeated it on commit 1de7549 with the same result, and its ``make
+signoff`` passed every further step but the listed bench at 9 slices, so it
+ends OPEN.
 
 Sign-off 11 is the whole sign-off of run 44 with the release bars. It rebuilt
 the layout from a clean checkout of commit 987d014 and got the same routed

@@ -257,7 +257,13 @@ folder, which commit ec75702 copies there from the base, and ``make
 model-diff`` found no views of release 1.1, which ``make signoff`` builds only
 to GDS and which commit 1de7549 builds first. Both steps pass on the same
 layout in a working tree (targets: SLVT 7.52%, stall group +19.9 ps).
-Sign-off 15 repeats the release run on a clean checkout of commit 1de7549.
+Sign-off 15 is the release run of 1.2 repeated on a clean checkout of commit
+1de7549, which holds both mends. Its flow rebuilt run 44 and run 52 byte for
+byte again, the sign-off command ended in SIGNOFF PASS with the release bars
+and the same 31 checks and figures as sign-off 14, and every own step passed,
+targets and model-diff among them, except the bench at 9 slices, which
+``signoff/pending`` lists, so ``make signoff`` ended OPEN after 86 minutes
+(``signoff_15_excerpt.txt``).
 
 ``drc_windows_run52.txt`` maps the windows of run 52 that the sign-off's
 sampled DRC has drawn: the default draw of sign-off 14 and 19 seeds run with
