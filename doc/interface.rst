@@ -161,9 +161,10 @@ port                      dir  width  meaning
 ========================  ===  =====  ============================================
 
 A ray transfers in cycle t. The block writes it into the world-ray save and the
-in-flight table at the end of t and counts it in RAYS_IN. The ray's ID is
-active from cycle t + 1. A stack operation or command for the ray is accepted at
-the earliest in t + 1. One offered in t itself sees the ID as not active.
+in-flight table at the end of t, and counts it in RAYS_IN in the first
+unstalled cycle after t. The ray's ID is active from cycle t + 1. A stack
+operation or command for the ray is accepted at the earliest in t + 1. One
+offered in t itself sees the ID as not active.
 
 ``trv_ray_ready`` can be low in a cycle in which the world-ray save is read for
 a transform, besides the stalled cycles.
@@ -205,10 +206,11 @@ misses is answered when its fill returns from L1, with no bound.
 a fill is written into the cache or a parked lookup is answered from a fill,
 and while the miss queue cannot take another entry.
 
-At most one lookup of a ray may be unanswered. A second lookup of that ray is
-a violation. It is still answered, in any order relative to the first, and it
-increments ERRORS. Responses of different rays come in any order, so a hit of
-one ray can pass the miss of another.
+At most one lookup of a ray may be unanswered. A lookup accepted in the cycle
+of the response to the ray's previous lookup is not a second unanswered one. A
+second lookup of that ray is a violation. It is still answered, in any order
+relative to the first, and it increments ERRORS. Responses of different rays
+come in any order, so a hit of one ray can pass the miss of another.
 
 Every accepted lookup is counted once, in NODE_HITS if it hit or in
 NODE_MISSES if it was parked (missed, or joined a fill in flight). Which of the
@@ -285,31 +287,33 @@ INSTANCE, ray active, masks share a bit                SENT, in the cycle its ob
                                                        record is sent east or later
 INSTANCE, ray active, ray mask AND instance mask = 0   CULLED, nothing sent
 INSTANCE, an INSTANCE of the ray is unanswered         ERROR after the response to the first,
-                                                       counted at acceptance
+                                                       counted
 RETIRE, ray active                                     RETIRED once no spill of the ray is
                                                        unacknowledged and no INSTANCE of it
                                                        is unanswered
 any command, RETIRE of the ray waiting                 ERROR after the RETIRED response,
-                                                       counted at acceptance
+                                                       counted
 any command, ray not active                            ERROR, counted
 =====================================================  ======================================
 
 An INSTANCE accepted while its ray is active and no RETIRE of it waits counts
 as unanswered from its acceptance to its response, whatever that response is,
 so an INSTANCE accepted while an earlier one's ERROR is owed is answered ERROR
-as well. An ERROR that the state at acceptance decides is counted in ERRORS in
-the first unstalled cycle after the acceptance.
+as well. An INSTANCE accepted in the cycle of the response to the ray's
+previous INSTANCE is not a second unanswered one. The state at acceptance
+decides an ERROR, which is counted in ERRORS at the time given under Registers,
+however late it is answered.
 
 Every INSTANCE that is not answered ERROR makes one instance lookup, counted
 in INST_HITS or INST_MISSES, and a SENT record is counted in RAYS_OUT. The ID
-is free from the cycle of the RETIRED response, and a new ray with that ID is
-accepted from the next cycle. From the acceptance of RETIRE on, stack
+is free from the cycle of the RETIRED response, and a ray record in that cycle
+or later starts a new ray. From the acceptance of RETIRE on, stack
 operations of the ray are answered INACTIVE and its commands ERROR. A ray
 record for the ID before RETIRED is counted in ERRORS, and the RETIRE still
 completes.
 
-``trv_cmd_ready`` can be low, besides the stalled cycles, while a RETIRE waits
-or an ERROR is owed.
+``trv_cmd_ready`` can be low, besides the stalled cycles, while a RETIRE waits,
+while an ERROR is owed, or while the instance cache cannot take another lookup.
 
 Send RETIRE only after every response of the ray on the node and stack
 channels, and only once the BLAS stage has finished every record of the ray
@@ -385,7 +389,8 @@ refill          0      as for the spill                all ones, the block taken
 ==============  =====  ==============================  ================================
 
 The base registers are read when the request is made. Spills are counted in
-SPILLS and refills in REFILLS when they are sent.
+SPILLS and refills in REFILLS when the L1 port takes them, which can be before
+they leave at the pins.
 
 L1 gives no order between a write and a later read of the same address, so
 the block issues a refill of a ray only when no spill of that ray is
@@ -465,8 +470,8 @@ addr   name            access    reset       meaning
 0x30   NODE_MISSES     RO        0           node lookups that missed (parked)
 0x34   INST_HITS       RO        0           instance lookups that hit
 0x38   INST_MISSES     RO        0           instance lookups that missed (parked)
-0x3C   SPILLS          RO        0           spill requests sent
-0x40   REFILLS         RO        0           refill requests sent
+0x3C   SPILLS          RO        0           spill requests
+0x40   REFILLS         RO        0           refill requests
 0x44   STALL_CYCLES    RO        0           core cycles with the stall high, not in reset
 0x48   ERRORS          RO        0           ERROR responses and counted violations
 0x4C   CONFIG          RO        ``SLICES``  bits 3:0 the number of FMA slices (3 to 9), bits 31:4
@@ -482,8 +487,9 @@ are 32 bits, wrap, and are reset by the core reset, as are the base registers
 and STATUS. A STATUS bit that is set and cleared in the same cycle stays set.
 
 ERRORS counts once for each of: an ERROR response, a ray record for an active
-ID, and a second unanswered node lookup of one ray. STATUS bit 1 is set with
-every count.
+ID, and a second unanswered node lookup of one ray. Each is counted in the
+first unstalled cycle after the request that causes it is accepted. STATUS
+bit 1 is set with every count.
 
 Every register write is idempotent. An access cut by a core reset may take
 effect once or twice, with the same result either way. Because the core reset
@@ -517,8 +523,7 @@ error clears it to 0. The core reset clears it, and a reset of the register
 port alone leaves it unchanged.
 
 ERROR_INFO loads in the cycle in which ERRORS counts, so it follows the same
-timing. An event seen in a stalled cycle is counted once, in the next
-unstalled cycle. An error counted while STATUS bit 1 is set changes only
+timing. An error counted while STATUS bit 1 is set changes only
 ERRORS, and ERROR_INFO keeps the error it loaded. Note that an error
 counted after you read ERROR_INFO and before your write to STATUS is cleared
 by that write and shows only in ERRORS.
@@ -625,8 +630,8 @@ testbench must accept each.
        accepted once the register side is out of reset and sees the core out
        of reset.
    * - A second INSTANCE of one ray
-     - Answered ERROR after the response to the first, and counted in ERRORS
-       when accepted. The first proceeds normally.
+     - Answered ERROR after the response to the first, and counted in
+       ERRORS. The first proceeds normally.
    * - A ray record for an active ID
      - Accepted, the saved ray is overwritten, the ray's stack is emptied, and
        ERRORS increments. Unacknowledged spills stay counted for RETIRE. The

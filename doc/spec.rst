@@ -274,7 +274,7 @@ it is unanswered, and whether a RETIRE of it is waiting.
 A ray record is accepted on ``trv_ray_valid`` and ``trv_ray_ready``. The block
 writes its 256-bit world part into the world-ray save at the ray ID, makes the
 entry active with an empty stack and no spilled blocks, and counts it in
-RAYS_IN.
+RAYS_IN in the first unstalled cycle after the transfer.
 
 A ray record for an ID that is already active, or retiring, is a protocol
 violation. It is accepted, overwrites the saved ray, restarts that ray's stack
@@ -300,9 +300,11 @@ An INSTANCE accepted while its ray is active and no RETIRE of it waits counts
 as unanswered from its acceptance to its response, whatever that response is.
 An INSTANCE accepted while an earlier one's ERROR is still owed is therefore an
 ERROR too, and so is one accepted while the first is unanswered even if the
-first is answered before the command leaves the command queue. The decision
-is made from the ray's state in the cycle of acceptance and counted in ERRORS
-in the next unstalled cycle; the command queue carries it to the decode, which
+first is answered before the command leaves the command queue. An INSTANCE
+accepted in the cycle of the response to the ray's previous INSTANCE is not a
+second unanswered one. The decision is made from the ray's state in the cycle
+of acceptance and is counted in ERRORS at the time given under Register map,
+not at the decode. The command queue carries the decision to the decode, which
 only keeps the ray's responses in order.
 
 RETIRE is answered with RETIRED only when no spill of that ray is
@@ -310,11 +312,13 @@ unacknowledged and no INSTANCE of that ray is unanswered. From the acceptance
 of RETIRE until then the ray is retiring. Its stack operations are answered
 INACTIVE and change nothing, and its commands are answered ERROR. A ray record
 for it is counted as a violation and the RETIRE still completes. The ID is free
-from the cycle of the RETIRED response. Responses of one ray on the command
-channel leave in request order, so an ERROR owed to a second INSTANCE follows
-the response to the first. Responses of different rays may pass each other. The
-block may hold ``trv_cmd_ready`` low while a waiting RETIRE or an owed ERROR
-occupies the command response path.
+from the cycle of the RETIRED response, and a ray record in that cycle or later
+starts a new ray. Responses of one ray on the command channel leave in request
+order, so an ERROR owed to a second INSTANCE follows the response to the
+first. Responses of different rays may pass each other. The block may hold
+``trv_cmd_ready`` low while a waiting RETIRE or an owed ERROR occupies the
+command response path, or while the instance cache cannot take another
+lookup.
 
 Command response codes:
 
@@ -400,7 +404,8 @@ At most one node lookup of a ray may be unanswered. This keeps a hit of a ray
 from overtaking a parked miss of the same ray, which would break the order rule
 or, if the hit were held back, the 5-cycle bound. A second lookup of a ray with
 one unanswered is a protocol violation. It is still answered, in any order
-relative to the first, and it increments ERRORS.
+relative to the first, and it increments ERRORS. A lookup accepted in the cycle
+of the response to the ray's previous lookup is not a second unanswered one.
 
 After an invalidate, every fill not yet written into the cache, whether still
 at L1 or already in the response buffer, answers the requests parked before the
@@ -724,16 +729,17 @@ STATUS bit 1 is set whenever ERRORS counts. If a STATUS bit is set and cleared
 in the same cycle, it stays set. Every register write is idempotent, so an
 access cut by a core reset may take effect once or twice with the same result.
 
-Release 1.2 adds ERROR_INFO and reads version 2 in ID. The register's load
-rule is given in "Trapani-TLAS interface", section Error information. The
-three error events (a command's ERROR, a ray record for an active or
-retiring ID, a second unanswered node lookup) are registered as flags in
-every cycle, masked with the stall, and ERRORS counts from the flags. The ray
-table sends the ray of the command or of the record with each of its two
-events, and the node cache the ray in its stage 1 with its event. Beside the
-flags, three 6-bit registers take each kind's ray in every cycle, straight
-from the units' registers, so their paths are shorter than those of the flags.
-Their values are used only with a flag set.
+Release 1.2 adds ERROR_INFO and reads version 2 in ID. The register's load rule
+is given in "Trapani-TLAS interface", section Error information. The three
+error events (a command's ERROR, a ray record for an active or retiring ID, a
+second unanswered node lookup) are registered as flags in every cycle, masked
+with the stall, and ERRORS counts from the flags. Each is counted in the first
+unstalled cycle after the request that causes it is accepted. The ray table
+sends the ray of the command or of the record with each of its two events, and
+the node cache the ray in its stage 1 with its event. Beside the flags, three
+6-bit registers take each kind's ray in every cycle, straight from the units'
+registers, so their paths are shorter than those of the flags. Their values are
+used only with a flag set.
 
 ERROR_INFO itself is 9 bits, the three kinds and the ray, behind a clock gate
 of its own whose enable is the load, a write of 1 to STATUS bit 1, or reset.
@@ -839,7 +845,8 @@ kind and ray in ERROR_INFO.
   come in request order (node channel: one at a time per ray). Responses of
   different rays may pass each other.
 * The traversal unit sends RETIRE only after every response of the ray on the
-  node and stack channels, and reuses the ID only after the RETIRED response.
+  node and stack channels, and reuses the ID only from the cycle of the
+  RETIRED response on.
 * The traversal unit sends RETIRE only once the BLAS stage has finished every
   record of the ray and cleared its closest hit for that ID. Without this rule
   a reused ray ID could inherit the previous ray's closest hit in the BLAS
