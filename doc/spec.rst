@@ -406,6 +406,10 @@ or, if the hit were held back, the 5-cycle bound. A second lookup of a ray with
 one unanswered is a protocol violation. It is still answered, in any order
 relative to the first, and it increments ERRORS. A lookup accepted in the cycle
 of the response to the ray's previous lookup is not a second unanswered one.
+The node cache keeps a 4-bit count of each ray's unanswered lookups, raised as
+a lookup enters stage 1 and lowered as its response leaves, and a lookup that
+enters stage 1 while its ray's count is above 0 is counted in ERRORS. The cache
+holds fewer than 16 lookups, so the count never wraps.
 
 After an invalidate, every fill not yet written into the cache, whether still
 at L1 or already in the response buffer, answers the requests parked before the
@@ -471,6 +475,12 @@ POP, word empty, nothing spilled            nothing changes, pointer 0          
 any operation on a ray that is not active   nothing changes, pointer 0                       INACTIVE
 any operation on a retiring ray             nothing changes, pointer 0                       INACTIVE
 ==========================================  ===============================================  ========
+
+Each entry of the two-entry request queue keeps its ray's state at the
+request's acceptance, taken from the in-flight table's next state in the cycle
+of the transfer. A request can wait at the head behind other rays' operations
+for tens of cycles, and a ray record or a RETIRED in that time does not change
+its answer.
 
 A refill is issued only when no spill of the ray is unacknowledged. This covers
 the spill of the block being refilled, which matters because the L1 port gives
@@ -910,6 +920,13 @@ reset                       effect
                             unchanged.
 both                        both effects. Each reset must meet its own minimum length.
 ==========================  =============================================================
+
+The synchronized core reset reaches the port outputs only through registers,
+so every valid, ready and link output changes at a rising clk edge, and falls
+at the first edge with ``rst_n`` low. In the cycle in which ``rst_n`` falls a
+ready or valid can still be high. The partner's transfer at that edge meets
+the falling link, which the link rules cover. ``reg_ack`` alone follows the
+assertion at once, through the register side's synchronizer.
 
 After a reset of the register port alone, each side waits for the other's
 handshake level to be idle before it starts again.
@@ -2231,9 +2248,9 @@ The following registers still have an enable without a gate, for the reasons
 given:
 
 * The valid and LRU bits of the caches (1,024 bits), the response status and
-  counting flags of the ray table (192 bits) and the node cache's outstanding
-  flags (64 bits) are written one bit or one ray at a time, so a gate per
-  entry would carry one to three bits.
+  counting flags of the ray table (192 bits) and the node cache's unanswered
+  counts (256 bits) are written one bit or one ray at a time, so a gate per
+  entry would carry one to four bits.
 * The fill L1 tags (2 bits a fill), the spill tag rays (6 bits a tag) and the
   parked lookups' engine flags (8 bits a cache) are too narrow for a gate of
   their own.
