@@ -36,23 +36,19 @@ $(call stamps,$(BUILD)/3_cts.odb): $(BUILD)/3_cts.odb
 $(call stamps,$(BUILD)/4_route.odb): $(BUILD)/4_route.odb
 $(call stamps,$(BUILD)/5_eco.odb): $(BUILD)/5_eco.odb
 $(call stamps,$(BUILD)/5_eco.def): $(BUILD)/5_eco.odb
+$(call stamps,$(BUILD)/floorplan_settings.txt): $(BUILD)/floorplan_settings.txt
 
 synth: $(BUILD)/synth.v
 
-# Release 1.2 is a functional ECO on the routed layout of release 1.1. In its
-# build folder (FUNCTIONAL_ECO=1), 5_eco is the ECO's database and the stages
-# before it are not built.
-ECO_BASE := build/$(DESIGN)
-ECO_BUILD := build/$(DESIGN)_eco
-ECO_START_SHA := 8504ff086a163aa31dfd351b62f0075c6e5a6b477567791960a1adfcf8491f8c
-FUNCTIONAL_ECO ?=
-
-ifeq ($(FUNCTIONAL_ECO),)
-
 floorplan: $(BUILD)/1_floorplan.odb
 
+# Rebuild the floorplan when a kept outline or pin table is given or dropped
+$(BUILD)/floorplan_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "outline=$(FLOORPLAN_OUTLINE) pins=$(FLOORPLAN_PINS)" | cmp -s - $@ || echo "outline=$(FLOORPLAN_OUTLINE) pins=$(FLOORPLAN_PINS)" > $@
+
 $(BUILD)/1_floorplan.odb $(BUILD)/1_floorplan.def &: $(call stamps,$(BUILD)/synth.v $(FUNC_SDC) $(FLOW_COMMON) \
-    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl)
+    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(BUILD)/floorplan_settings.txt $(FLOORPLAN_PINS))
 	@mkdir -p $(LOGS)
 	$(call layout,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
 
@@ -84,81 +80,47 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(call stamps,$(BUILD)/4_route.odb $(FU
 	@mkdir -p $(LOGS)
 	$(call layout,flow/eco.tcl,$(LOGS)/5_eco.log)
 
-else
+# Release 1.3: the base RTL and bench with the release patches, laid out in a
+# run of its own in RELEASE_BUILD, with the outline and pins of releases 1.1
+# and 1.2 (flow/pins_released.txt, written by flow/pin_locations.py from the
+# floorplan of run 44)
+RELEASE_BUILD := build/$(DESIGN)_release
+RELEASE_OUTLINE := 710 5365
+RELEASE_PINS := flow/pins_released.txt
+RELEASE_CONFIG := signoff/tlas_release.toml
+RELEASE_SIGNOFF_OUT := build/signoff/tlas_release
+export FLOORPLAN_OUTLINE ?=
+export FLOORPLAN_PINS ?=
 
-# Functional ECO on the base's routed database, with the patched RTL's netlist
-# The stage stops on a start DEF whose sha256 is not release 1.1's.
-eco-function: $(BUILD)/5_eco.odb
-
-$(BUILD)/5_eco.odb $(BUILD)/5_eco.def $(BUILD)/scan_chains.txt &: $(call stamps,$(ECO_BASE)/5_eco.odb $(ECO_BASE)/5_eco.def \
-    $(ECO_BASE)/scan_chains.txt $(BUILD)/synth.v $(FUNC_SDC) $(FLOW_COMMON) flow/eco_function.tcl flow/eco_patch.py)
-	@mkdir -p $(LOGS)
-	ECO_BASE_DIR=$(ECO_BASE) ECO_START_SHA=$(ECO_START_SHA) $(call layout,flow/eco_function.tcl,$(LOGS)/5_eco.log) \
-	  || { grep -E "^FAIL eco|^eco-patch FAIL" $(LOGS)/5_eco.log; exit 1; }
-	@grep -E "^eco(-patch)?: " $(LOGS)/5_eco.log | grep -v -E "clock net|test enable|^eco-patch: (added|changed)"
-	cp $(ECO_BASE)/reports/1_floorplan.txt $(BUILD)/reports/1_floorplan.txt
-
-endif
-
-# Patched copies of the RTL and the bench for release 1.2
-$(ECO_BUILD)/rtl/.patched: $(wildcard rtl/*.sv) eco/rtl.patch
-	rm -rf $(ECO_BUILD)/rtl
-	mkdir -p $(ECO_BUILD)/rtl
-	cp rtl/*.sv $(ECO_BUILD)/rtl/
-	patch -s -p1 -d $(ECO_BUILD)/rtl < eco/rtl.patch
+$(RELEASE_BUILD)/rtl/.patched: $(wildcard rtl/*.sv) eco/rtl.patch
+	rm -rf $(RELEASE_BUILD)/rtl
+	mkdir -p $(RELEASE_BUILD)/rtl
+	cp rtl/*.sv $(RELEASE_BUILD)/rtl/
+	patch -s -p1 -d $(RELEASE_BUILD)/rtl < eco/rtl.patch
 	@touch $@
 
-$(ECO_BUILD)/tb/.patched: $(shell find tb -type f) eco/bench.patch
-	rm -rf $(ECO_BUILD)/tb
-	mkdir -p $(ECO_BUILD)
-	cp -r tb $(ECO_BUILD)/tb
-	patch -s -p1 -d $(ECO_BUILD)/tb < eco/bench.patch
+$(RELEASE_BUILD)/tb/.patched: $(shell find tb -type f) eco/bench.patch
+	rm -rf $(RELEASE_BUILD)/tb
+	mkdir -p $(RELEASE_BUILD)
+	cp -r tb $(RELEASE_BUILD)/tb
+	patch -s -p1 -d $(RELEASE_BUILD)/tb < eco/bench.patch
 	@touch $@
 
-.PHONY: eco-sources eco-layout eco-release eco-function
-eco-sources: $(ECO_BUILD)/rtl/.patched $(ECO_BUILD)/tb/.patched
+# Settings that point every step at the release: its build folder, outline,
+# patched RTL and bench, and its own sign-off configuration and folder
+RELEASE_SETTINGS = BUILD=$(RELEASE_BUILD) SYNTH_DIR=$(RELEASE_BUILD) RTL_DIR=$(RELEASE_BUILD)/rtl \
+  FLOORPLAN_OUTLINE="$(RELEASE_OUTLINE)" FLOORPLAN_PINS=$(RELEASE_PINS) BENCH_TB=$(RELEASE_BUILD)/tb BENCH_DESIGN=eco/design.json \
+  BENCH_RATES_DIR=$(RELEASE_BUILD)/bench_rates SIGNOFF_CONFIG=$(RELEASE_CONFIG) SIGNOFF_OUT=$(RELEASE_SIGNOFF_OUT)
 
-# Settings that point every step at the ECO: its build folder, the patched RTL
-# and bench, and its own sign-off configuration and folder
-ECO_CONFIG := signoff/tlas_eco.toml
-ECO_SIGNOFF_OUT := build/signoff/tlas_eco
-ECO_SETTINGS = FUNCTIONAL_ECO=1 BUILD=$(ECO_BUILD) SYNTH_DIR=$(ECO_BUILD) RTL_DIR=$(ECO_BUILD)/rtl \
-  BENCH_TB=$(ECO_BUILD)/tb BENCH_DESIGN=eco/design.json BENCH_RATES_DIR=$(ECO_BUILD)/bench_rates \
-  SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+.PHONY: release-sources release-layout release
+release-sources: $(RELEASE_BUILD)/rtl/.patched $(RELEASE_BUILD)/tb/.patched
 
-# The ECO's hand-off views against release 1.1's, which are built first: the
-# abstract byte for byte, and the timing models arc by arc, for the pins that
-# MODEL_DIFF_PINS matches
-MODEL_DIFF_PINS ?= .*
-MODEL_DIFF_TOLERANCE ?= 0.5
+# The release's routed database, then its GDS, picture and hand-off views
+release-layout: release-sources
+	$(MAKE) $(RELEASE_SETTINGS) synth floorplan place cts route eco
 
-.PHONY: model-diff
-model-diff:
-	$(MAKE) views
-	@cmp $(ECO_BASE)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef \
-	  && echo "model-diff: $(DESIGN).lef is release 1.1's byte for byte"
-	@for model in ss ff shift_ss shift_ff; do \
-	  echo "model-diff: $(DESIGN)_$$model.lib"; \
-	  python3 flow/model_diff.py $(ECO_BASE)/views/$(DESIGN)_$$model.lib $(ECO_BUILD)/views/$(DESIGN)_$$model.lib \
-	    --pins '$(MODEL_DIFF_PINS)' --tolerance $(MODEL_DIFF_TOLERANCE) || exit 1; \
-	done
-
-# Nets that the ECO changed against release 1.1's routed DEF: at most
-# NET_CHANGES_LIMIT, and no clock net routed anew unless its pins changed
-NET_CHANGES_LIMIT ?= 1000
-
-.PHONY: net-changes
-net-changes:
-	python3 flow/net_changes.py --start $(ECO_BASE)/5_eco.def --final $(ECO_BUILD)/5_eco.def --limit $(NET_CHANGES_LIMIT)
-
-# The base to its routed database, then the ECO
-eco-layout: $(ECO_BUILD)/rtl/.patched
-	$(MAKE) eco
-	$(MAKE) $(ECO_SETTINGS) synth eco-function
-
-# The ECO's GDS, picture and hand-off views
-eco-release: eco-layout
-	$(MAKE) $(ECO_SETTINGS) gds picture views
+release: release-layout
+	$(MAKE) $(RELEASE_SETTINGS) gds picture views
 
 gds: $(BUILD)/$(DESIGN).gds
 
@@ -431,18 +393,17 @@ xprop:
 	  || { echo "xprop FAIL: exit $$(cat $(XPROP_DIR)/status 2>/dev/null), see $(XPROP_DIR)/run.log"; exit 1; }
 	@echo "xprop PASS"
 
-# Sign-off from a clean checkout, outside CI: the base flow to its routed
-# layout, the functional ECO to GDS and views, the sign-off command on the ECO's
-# configuration, then the project's own checks on the ECO layout and the patched
-# RTL and bench. Only SIGNOFF PASS counts, because an open item is still a miss.
-# A failed step that signoff/pending lists as make_signoff_STEP ends the run as
-# OPEN, not PASS.
+# Sign-off from a clean checkout, outside CI: the release flow to GDS and views,
+# the sign-off command on the release configuration, then the project's own
+# checks on the release layout and the patched RTL and bench. Only SIGNOFF PASS
+# counts, because an open item is still a miss. A failed step that
+# signoff/pending lists as make_signoff_STEP ends the run as OPEN, not PASS.
 SIGNOFF_SUMMARY ?= build/signoff/summary.txt
 # --release for the release bars, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 # Workload rates of release 1.0.1 above 3 slices, which later releases must not exceed
 BENCH_RATE_LIMITS := 6:18.000 7:18.000 8:18.086 9:18.264
-FINAL_NETLIST := $(ECO_BUILD)/views/$(DESIGN).v
+FINAL_NETLIST := $(RELEASE_BUILD)/views/$(DESIGN).v
 
 .PHONY: signoff
 signoff:
@@ -453,27 +414,24 @@ signoff:
 	  printf '%-16s %s %6d s\n' $$name $$verdict $$(( $$(date +%s) - start )) >> $(SIGNOFF_SUMMARY); \
 	  test $$verdict = PASS; }; \
 	skipped() { for name in "$$@"; do printf '%-16s FAIL not run, the flow failed\n' $$name >> $(SIGNOFF_SUMMARY); done; }; \
-	if step flow sh -c '$(MAKE) synth floorplan place cts route eco gds && $(MAKE) eco-sources \
-	    && $(MAKE) $(ECO_SETTINGS) synth eco-function gds picture views'; then \
-	  step sign-off sh -c 'signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee $(ECO_SIGNOFF_OUT).log; \
-	    tail -n 1 $(ECO_SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"'; \
-	  step scan-sim $(MAKE) $(ECO_SETTINGS) scan-sim; \
-	  step targets $(MAKE) $(ECO_SETTINGS) targets; \
-	  step shift-ports $(MAKE) $(ECO_SETTINGS) shift-ports; \
-	  step check-floorplan $(MAKE) check-floorplan; \
-	  step equiv $(MAKE) $(ECO_SETTINGS) equiv EQUIV_NETLIST=$(FINAL_NETLIST); \
-	  step readback $(MAKE) $(ECO_SETTINGS) readback; \
-	  step sdc-readback $(MAKE) $(ECO_SETTINGS) sdc-readback; \
-	  step spef-correlation $(MAKE) $(ECO_SETTINGS) spef-correlation; \
-	  step net-changes $(MAKE) net-changes; \
-	  step model-diff $(MAKE) model-diff; \
+	if step flow sh -c '$(MAKE) release-sources && $(MAKE) $(RELEASE_SETTINGS) synth floorplan place cts route eco gds picture views'; then \
+	  step sign-off sh -c 'signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) --out $(RELEASE_SIGNOFF_OUT) 2>&1 | tee $(RELEASE_SIGNOFF_OUT).log; \
+	    tail -n 1 $(RELEASE_SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"'; \
+	  step scan-sim $(MAKE) $(RELEASE_SETTINGS) scan-sim; \
+	  step targets $(MAKE) $(RELEASE_SETTINGS) targets; \
+	  step shift-ports $(MAKE) $(RELEASE_SETTINGS) shift-ports; \
+	  step check-floorplan $(MAKE) $(RELEASE_SETTINGS) check-floorplan; \
+	  step equiv $(MAKE) $(RELEASE_SETTINGS) equiv EQUIV_NETLIST=$(FINAL_NETLIST); \
+	  step reset-paths $(MAKE) $(RELEASE_SETTINGS) reset-paths RESET_PATHS_NETLIST=$(FINAL_NETLIST); \
+	  step readback $(MAKE) $(RELEASE_SETTINGS) readback; \
+	  step sdc-readback $(MAKE) $(RELEASE_SETTINGS) sdc-readback; \
+	  step spef-correlation $(MAKE) $(RELEASE_SETTINGS) spef-correlation; \
 	else \
-	  skipped sign-off scan-sim targets shift-ports check-floorplan equiv readback sdc-readback spef-correlation \
-	    net-changes model-diff; \
+	  skipped sign-off scan-sim targets shift-ports check-floorplan equiv reset-paths readback sdc-readback spef-correlation; \
 	fi; \
-	step xprop $(MAKE) $(ECO_SETTINGS) xprop; \
-	step bench-rates $(MAKE) $(ECO_SETTINGS) bench-rates; \
-	step bench-slices-9 $(MAKE) $(ECO_SETTINGS) bench-slices BENCH_SLICES=9 BENCH_SLICES_DIR=$(ECO_BUILD)/bench_slices_9; \
+	step xprop $(MAKE) $(RELEASE_SETTINGS) xprop; \
+	step bench-rates $(MAKE) $(RELEASE_SETTINGS) bench-rates; \
+	step bench-slices-9 $(MAKE) $(RELEASE_SETTINGS) bench-slices BENCH_SLICES=9 BENCH_SLICES_DIR=$(RELEASE_BUILD)/bench_slices_9; \
 	echo "signoff: summary"; \
 	cat $(SIGNOFF_SUMMARY); \
 	failed=$$(awk '$$2 == "FAIL" { print $$1 }' $(SIGNOFF_SUMMARY)); \
@@ -484,6 +442,14 @@ signoff:
 	done; \
 	if [ -n "$$open" ]; then echo "signoff: OPEN, failed and listed in signoff/pending:$$open"; exit 0; fi; \
 	echo "signoff: PASS"
+
+# Output ports that the core reset reaches between clock edges, on a netlist
+# Only reg_ack may fall with rst_n, as the interface states.
+RESET_PATHS_NETLIST ?= $(BUILD)/synth.v
+
+.PHONY: reset-paths
+reset-paths:
+	python3 flow/reset_paths.py --netlist $(RESET_PATHS_NETLIST) --libs $(SYNTH_DIR)/synth_libs.txt --allow reg_ack
 
 clean:
 	rm -rf $(BUILD)
@@ -593,54 +559,45 @@ BENCH_RATES_DIR ?= build/bench_rates
 bench-rates:
 	$(MAKE) bench-slices BENCH_SLICES="6 7 8 9" BENCH_LIMITS="$(BENCH_RATE_LIMITS)" BENCH_SLICES_DIR=$(BENCH_RATES_DIR)
 
-# Continuous integration: the flow at full size through routing and the ECO,
-# the early sign-off on the placed layout, the flow gate, the proof that the
-# flow's last netlist equals the RTL, the function checks with coverage, and
-# release 1.2's functional ECO with its proof against the patched RTL and the
-# sign-off's bench on the patched RTL and bench
-# The early sign-off runs beside the later stages, because it needs only the
-# placed layout and takes longest; the ECO's bench runs beside the ECO stage.
+# Continuous integration: the release flow at full size through its routed
+# ECO stage, the early sign-off on the placed layout, the flow gate, the reset
+# paths to the ports, the proof that the routed netlist equals the patched RTL,
+# and the function checks on the patched RTL and bench with mutants and
+# coverage. The early sign-off runs beside the later stages, because it needs
+# only the placed layout and takes longest.
 CI_LAST ?= 5_eco
+CI_NETLIST := $(RELEASE_BUILD)/scan/$(CI_LAST).v
 
 .PHONY: ci
 ci:
 	@echo "ci: reference model"
 	python3 model/test_model.py
+	@echo "ci: release sources"
+	$(MAKE) release-sources
 	@echo "ci: flow through placement"
-	$(MAKE) synth floorplan place
-	$(MAKE) check-floorplan
+	$(MAKE) $(RELEASE_SETTINGS) synth floorplan place
+	$(MAKE) $(RELEASE_SETTINGS) check-floorplan
 	@mkdir -p $(CI_DIR)
 	@echo "ci: early sign-off on the placed layout, log $(CI_DIR)/early.log"
 	@rm -f $(CI_DIR)/early.status
-	(signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out $(CI_DIR)/early > $(CI_DIR)/early.log 2>&1; \
+	(signoff run $(RELEASE_CONFIG) --early $(RELEASE_BUILD)/2_place.def --out $(CI_DIR)/early > $(CI_DIR)/early.log 2>&1; \
 	  echo $$? > $(CI_DIR)/early.status) &
 	@echo "ci: flow through $(CI_LAST)"
-	$(MAKE) cts route eco
+	$(MAKE) $(RELEASE_SETTINGS) cts route eco
 	@echo "ci: flow gate"
-	python3 flow/ci_gate.py --reports $(BUILD)/reports --pending signoff/pending --stage $(CI_LAST)
-	@echo "ci: release 1.2 sources, and the sign-off's bench on them, log $(CI_DIR)/eco_bench.log"
-	$(MAKE) eco-sources
-	@rm -f $(CI_DIR)/eco_bench.status
-	(signoff run $(ECO_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco_bench > $(CI_DIR)/eco_bench.log 2>&1; \
-	  echo $$? > $(CI_DIR)/eco_bench.status) &
-	@echo "ci: functional ECO on the routed layout"
-	$(MAKE) $(ECO_SETTINGS) synth eco-function
-	python3 flow/ci_gate.py --reports $(ECO_BUILD)/reports --pending signoff/pending --stage 5_eco
-	@echo "ci: equivalence of the ECO netlist with the patched RTL"
-	$(MAKE) $(ECO_SETTINGS) equiv EQUIV_NETLIST=$(ECO_BUILD)/eco/eco.v
+	python3 flow/ci_gate.py --reports $(RELEASE_BUILD)/reports --pending signoff/pending --stage $(CI_LAST)
 	@echo "ci: own checks on bad inputs"
-	tests/checks/bad_inputs.sh $(BUILD) $(CI_LAST) $(ECO_BUILD)
-	@echo "ci: equivalence of the $(CI_LAST) netlist"
-	$(MAKE) $(SCAN_DIR)/$(CI_LAST).v SCAN_STAGE=$(CI_LAST)
-	$(MAKE) equiv EQUIV_NETLIST=$(SCAN_DIR)/$(CI_LAST).v
+	tests/checks/bad_inputs.sh $(RELEASE_BUILD) $(CI_LAST)
+	@echo "ci: reset paths to the ports of the synthesized and the $(CI_LAST) netlists"
+	$(MAKE) $(RELEASE_SETTINGS) reset-paths
+	$(MAKE) $(RELEASE_SETTINGS) $(CI_NETLIST) SCAN_STAGE=$(CI_LAST)
+	$(MAKE) $(RELEASE_SETTINGS) reset-paths RESET_PATHS_NETLIST=$(CI_NETLIST)
+	@echo "ci: equivalence of the $(CI_LAST) netlist with the patched RTL"
+	$(MAKE) $(RELEASE_SETTINGS) equiv EQUIV_NETLIST=$(CI_NETLIST)
 	@echo "ci: bench at 6 slices"
-	$(MAKE) bench-slices BENCH_SLICES=6
+	$(MAKE) $(RELEASE_SETTINGS) bench-slices BENCH_SLICES=6
 	@echo "ci: lock, design, bench, mutants and coverage"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/function
-	@echo "ci: waiting for the ECO's bench"
-	@while [ ! -s $(CI_DIR)/eco_bench.status ]; do sleep 20; done
-	@cat $(CI_DIR)/eco_bench.log
-	@test "$$(cat $(CI_DIR)/eco_bench.status)" = 0 || { echo "ci: the ECO's bench failed"; exit 1; }
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/function
 	@echo "ci: waiting for the early sign-off"
 	@while [ ! -s $(CI_DIR)/early.status ]; do sleep 20; done
 	@cat $(CI_DIR)/early.log

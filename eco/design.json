@@ -1,28 +1,28 @@
 {
   "top": "tlas",
   "files": [
-    "build/tlas_eco/rtl/tlas_clock_gate.sv",
-    "build/tlas_eco/rtl/tlas_sync.sv",
-    "build/tlas_eco/rtl/tlas_reset_sync.sv",
-    "build/tlas_eco/rtl/tlas_sram_256x128.sv",
-    "build/tlas_eco/rtl/tlas_sram_256x32.sv",
-    "build/tlas_eco/rtl/tlas_sram_64x256.sv",
-    "build/tlas_eco/rtl/tlas_fma_recode.sv",
-    "build/tlas_eco/rtl/tlas_fma_core.sv",
-    "build/tlas_eco/rtl/tlas_fma.sv",
-    "build/tlas_eco/rtl/tlas_fma_slice.sv",
-    "build/tlas_eco/rtl/tlas_transform.sv",
-    "build/tlas_eco/rtl/tlas_l1_port.sv",
-    "build/tlas_eco/rtl/tlas_miss_tracker.sv",
-    "build/tlas_eco/rtl/tlas_node_cache.sv",
-    "build/tlas_eco/rtl/tlas_instance_cache.sv",
-    "build/tlas_eco/rtl/tlas_ray_stack.sv",
-    "build/tlas_eco/rtl/tlas_ray_table.sv",
-    "build/tlas_eco/rtl/tlas_blas_port.sv",
-    "build/tlas_eco/rtl/tlas_stall.sv",
-    "build/tlas_eco/rtl/tlas_csr.sv",
-    "build/tlas_eco/rtl/tlas_passthrough.sv",
-    "build/tlas_eco/rtl/tlas.sv"
+    "build/tlas_release/rtl/tlas_clock_gate.sv",
+    "build/tlas_release/rtl/tlas_sync.sv",
+    "build/tlas_release/rtl/tlas_reset_sync.sv",
+    "build/tlas_release/rtl/tlas_sram_256x128.sv",
+    "build/tlas_release/rtl/tlas_sram_256x32.sv",
+    "build/tlas_release/rtl/tlas_sram_64x256.sv",
+    "build/tlas_release/rtl/tlas_fma_recode.sv",
+    "build/tlas_release/rtl/tlas_fma_core.sv",
+    "build/tlas_release/rtl/tlas_fma.sv",
+    "build/tlas_release/rtl/tlas_fma_slice.sv",
+    "build/tlas_release/rtl/tlas_transform.sv",
+    "build/tlas_release/rtl/tlas_l1_port.sv",
+    "build/tlas_release/rtl/tlas_miss_tracker.sv",
+    "build/tlas_release/rtl/tlas_node_cache.sv",
+    "build/tlas_release/rtl/tlas_instance_cache.sv",
+    "build/tlas_release/rtl/tlas_ray_stack.sv",
+    "build/tlas_release/rtl/tlas_ray_table.sv",
+    "build/tlas_release/rtl/tlas_blas_port.sv",
+    "build/tlas_release/rtl/tlas_stall.sv",
+    "build/tlas_release/rtl/tlas_csr.sv",
+    "build/tlas_release/rtl/tlas_passthrough.sv",
+    "build/tlas_release/rtl/tlas.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,10 +52,10 @@
   "bench": {
     "top": "tlas_tb",
     "files": [
-      "build/tlas_eco/tb/tlas_tb.sv"
+      "build/tlas_release/tb/tlas_tb.sv"
     ],
     "inc": [
-      "build/tlas_eco/tb"
+      "build/tlas_release/tb"
     ],
     "data": [
       "tests/cases"

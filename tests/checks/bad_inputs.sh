@@ -2,7 +2,7 @@
 # Own checks on bad inputs
 
 set -u
-build=${1:-build/tlas}
+build=${1:-build/tlas_release}
 stage=${2:-5_eco}
 work=$(mktemp -d /tmp/tlas-bad-inputs.XXXXXX)
 failures=0
@@ -125,29 +125,23 @@ if [ -f "$abstract" ]; then
   expect_fail sdc_variable "variable.sdc is not standalone" make -s check-sdc SDC_FILES="$work/variable.sdc"
 fi
 
-# Functional ECO start, once the base and the ECO's netlist are built
-eco_build=${3:-build/tlas_eco}
-if [ -f "$build/5_eco.def" ] && [ -f "$eco_build/synth.v" ]; then
-  echo "bad inputs: functional ECO start"
-  mkdir -p "$work/eco_base" "$work/eco"
-  cp "$build/5_eco.odb" "$build/scan_chains.txt" "$work/eco_base/"
-  sed '0,/^DIEAREA/s/^DIEAREA/# changed copy\nDIEAREA/' "$build/5_eco.def" > "$work/eco_base/5_eco.def"
-  cp "$eco_build/synth.v" "$work/eco/synth.v"
-  expect_fail eco_start "start DEF .* sha256" make -s FUNCTIONAL_ECO=1 BUILD="$work/eco" SYNTH_DIR="$work/eco" \
-    ECO_BASE="$work/eco_base" LAYOUT_THREADS=4 eco-function
-fi
-
-# Clock nets of the ECO, once its layout is built
-if [ -f "$eco_build/5_eco.def" ]; then
-  echo "bad inputs: nets changed by the ECO"
-  clock_net=$(awk '/^NETS /{ nets = 1 } nets && /^    - / { name = $2 } nets && /USE CLOCK/ && name !~ /^clknet_leaf/ { print name; exit }' "$eco_build/5_eco.def")
-  awk -v net="$clock_net" '$1 == "-" { current = $2 } current == net && !done && /NEW M[0-9] \( [0-9]+ / { sub(/NEW M[0-9] \( /, "&1"); done = 1 } { print }' \
-    "$eco_build/5_eco.def" > "$work/moved_clock.def"
-  expect_fail net_clock "clock nets were routed anew" python3 flow/net_changes.py --start "$build/5_eco.def" \
-    --final "$work/moved_clock.def"
-  expect_fail net_limit "more than 10" python3 flow/net_changes.py --start "$build/5_eco.def" \
-    --final "$eco_build/5_eco.def" --limit 10
-fi
+# Reset paths to the output ports
+# The bad netlist clears a port's valid through a gate from the output of an
+# asynchronously reset register, as the core reset synchronizer does.
+echo "bad inputs: reset paths"
+cat > "$work/reset_gate.v" <<'NETLIST'
+module tlas(clk, rst_n, req_valid, rsp_valid);
+  input clk;
+  input rst_n;
+  input req_valid;
+  output rsp_valid;
+  wire reset_n_sync;
+  DFFASRHQNx1_ASAP7_75t_L second_stage (.CLK(clk), .D(1'b1), .RESETN(rst_n), .SETN(1'b1), .QN(reset_n_sync));
+  AND2x2_ASAP7_75t_R valid_gate (.A(req_valid), .B(reset_n_sync), .Y(rsp_valid));
+endmodule
+NETLIST
+expect_fail reset_gate "output ports change with the reset" python3 flow/reset_paths.py --netlist "$work/reset_gate.v" \
+  --libs "$build/synth_libs.txt"
 
 echo "bad inputs: $failures check(s) passed a bad input"
 test "$failures" = 0 && rm -rf "$work"
