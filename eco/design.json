@@ -71,7 +71,9 @@
       "+test=reset_both",
       "+test=registers",
       "+test=passthrough",
-      "+test=error_info"
+      "+test=error_info",
+      "+test=stack_inactive",
+      "+test=lookup_errors"
     ]
   },
   "spec": "doc/spec.rst",
