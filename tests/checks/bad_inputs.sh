@@ -119,9 +119,9 @@ if [ -f "$abstract" ]; then
   expect_fail abstract_m8 "M8 is obstructed" check_abstract "$work/closed_m8.lef"
 
   echo "bad inputs: standalone constraints check"
-  sed '1a source /opt/signoff/sdc.tcl' "$build/views/tlas_func.sdc" > "$work/sourced.sdc"
+  sed '1a source /opt/signoff/sdc.tcl' "$build/views/tlas_func_ss.sdc" > "$work/sourced.sdc"
   expect_fail sdc_source "sourced.sdc is not standalone" make -s check-sdc SDC_FILES="$work/sourced.sdc"
-  sed '$a set_input_delay {*}$core_clock -max 270 [get_ports trv_ray_valid]' "$build/views/tlas_func.sdc" > "$work/variable.sdc"
+  sed '$a set_input_delay {*}$core_clock -max 270 [get_ports trv_ray_valid]' "$build/views/tlas_func_ss.sdc" > "$work/variable.sdc"
   expect_fail sdc_variable "variable.sdc is not standalone" make -s check-sdc SDC_FILES="$work/variable.sdc"
 fi
 
