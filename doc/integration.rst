@@ -2,138 +2,132 @@ Trapani-TLAS integration notes
 ==============================
 
 You place ``tlas`` once per SM as a hard macro. This page lists what the SM
-integration needs beyond the interface document. Release 1.2 is release 1.1
-with one register added by a functional ECO, and its views are built from run
-52. The section Release 1.2 gives what changed against release 1.1, and the
-sections after it give release 1.1's figures of run 44 (the RTL of commit
-b2fe840 laid out by the flow of commit b62fdb6), which hold for release 1.2
-wherever that section names no change. Every figure names the run or check
-that made it.
+integration needs beyond the interface document. Release 1.3 is release 1.2's
+function with three faults repaired, laid out anew in run 57 inside release
+1.2's outline and pins. The section Release 1.3 gives its figures where they
+differ from those of the layout of releases 1.1 and 1.2, and the sections
+after it give release 1.1's figures of run 44 (the RTL of commit b2fe840 laid
+out by the flow of commit b62fdb6), which hold for release 1.3 wherever that
+section names no new figure. Every figure names the run or check that made
+it.
 
-Sign-off 14 is the whole sign-off of run 52 with the release bars, on a clean
-checkout of commit 73a692c that rebuilt run 44 and then run 52 byte for byte.
-Its report gives the verdict PASS, with 31 checks passed, frozen, faults and
-record among them, and the other three not applicable. It measures +4.15 ps of
-setup at SS and +9.43 ps of hold at FF, and meets the goals that release 1.1
-set: 147.43 mW against at most 205, 14,863.2 um2 of standard cells against at
-most 16,000, and a static drop of 1.63% against at most 2.0% a rail. Sign-off
-15 repeated it on commit 1de7549 with the same result, and its ``make
-signoff`` passed every further step but the listed bench at 9 slices, so it
-ends OPEN.
+Sign-off 19 is the whole sign-off of run 57 with the release bars, on a clean
+checkout of commit dec3763. Its report gives the verdict SIGNOFF PASS, with 30
+checks passed, record (17 of 17), faults (7 of 7) and clocks among them, and
+the other four not applicable. It measures +5.69 ps of setup at SS and
++8.18 ps of hold at FF, and meets the goals that release 1.1 set: 147.78 mW
+against at most 205, 15,036.5 um2 of standard cells against at most 16,000, and a
+static drop of 1.67% against at most 2.0% a rail. The own steps of its ``make
+signoff`` had not ended when this was written. On the same layout in a working
+tree every own step passed, scan-sim, equiv, reset-paths, readback,
+sdc-readback, spef-correlation, shift-ports, xprop and the bench at 6 to 9
+slices (18.000, 18.000, 18.086, 18.264) among them, but targets, whose one
+failing item is listed (``make_signoff_targets``).
 
-Sign-off 11 is the whole sign-off of run 44 with the release bars. It rebuilt
-the layout from a clean checkout of commit 987d014 and got the same routed
-DEF. Its report gives the verdict PASS, with
-29 checks passed, LVS, the gate-level runs and the equivalence of the routed
-netlist among them, and the other five not applicable to this block. It
-measures +4.78 ps of setup at SS and +9.43 ps of hold at FF, and meets every
-goal of release 1.1: 147.45 mW against at most 205, 14,841.5 um2 of standard
-cells against at most 16,000, a static drop of 1.63% against at most 2.0% a
-rail, and 18 slice cycles per ray on the workload. The ``make signoff`` run
-around it passed every further step but one. The workload at 9 slices reads
-18.264 slice cycles per ray against 18.0 in that step, a miss that is listed
-as an open item (see Known limits), so the run ends OPEN.
-
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds ERROR_INFO at 0x50 and reads version 2 in ID (0x544C0002),
-by a functional ECO on release 1.1's routed layout (run 52 on run 44). Its
-load rule and the case of a STATUS clear that meets a new error are in the
-interface document. Nothing else changes at the block's boundary: the pins,
-the outline, the macros, the clocks and the port budgets are release 1.1's,
-and the sections below give release 1.1's figures of run 44 wherever this
-section names no change.
+Release 1.3 keeps release 1.2's ports, register map (ERROR_INFO at 0x50 and
+ID 0x544C0002, which release 1.2 added by a functional ECO), clocks and port
+budgets, and repairs three faults that the interface document's rules already
+excluded:
 
-Build release 1.2's views with ``make eco-release``. They go to
-``build/tlas_eco/`` and ``build/tlas_eco/views/``, under the same names as
-release 1.1's, from the ECO's routed database (``build/tlas_eco/5_eco.odb``).
+* A stack operation is judged by its ray's state in the cycle of its
+  acceptance, also when it waits behind other rays' operations while a ray
+  record or a RETIRED changes that state.
+* A node lookup accepted while another lookup of its ray is unanswered is
+  counted in ERRORS, also after the response to an earlier one.
+* ``trv_node_req_ready``, ``trv_node_rsp_valid`` and ``l1_req_valid`` change
+  only at a ``clk`` edge. In release 1.2 they fell when ``rst_n`` fell,
+  between edges. Every valid, ready and link output now falls at the first
+  rising ``clk`` edge with ``rst_n`` low, and ``reg_ack`` still falls at once,
+  as the interface document states.
+
+Build release 1.3's views with ``make release``. They go to
+``build/tlas_release/`` and ``build/tlas_release/views/``, under the same
+names as release 1.1's, from the release's routed database
+(``build/tlas_release/5_eco.odb``).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 56 22
 
-   * - view of release 1.2
-     - against release 1.1
+   * - item of release 1.3
+     - against release 1.2
      - read from
    * - abstract ``views/tlas.lef``
      - equal byte for byte: pins, outline, supply pins and obstructions
-     - ``make model-diff``
+     - ``cmp`` with release 1.2's
+   * - outline and macros
+     - unchanged: 294.03 x 196.02 um, the macros at release 1.1's places; the
+       floorplan keeps the outline where the new netlist would size it 714
+       rows by 5,395 sites, and places every pin from the table of run 44
+     - floorplan log and DEF
    * - netlist ``views/tlas.v``
-     - 27 flops and 1 clock gate added, 235 cells added and 71 removed in all,
-       every other instance in place
-     - sign-off 14, frozen
+     - a new layout: 92,967 placed cells and 15,036.5 um2 of standard cells
+       (90,780 and 14,863.2 um2 in run 52), 22,410 flops with scan (22,216)
+     - ECO stage summary, scan-sim
    * - timing models
-     - 5,054 of 5,100 arcs at SS and 2,398 at FF move by more than 0.5 ps; at
-       the register port 82 of 118 at SS, by at most 10.5 ps, and 77 at FF,
-       by at most 5.2 ps
-     - ``make model-diff``
-   * - clock tree arcs of ``clk``
-     - earliest +1.8 ps at SS (408.2 to 410.0 ps), latest +14.4 ps (491.9 to
-       506.3 ps)
-     - ``make model-diff``
+     - every arc moves, as in a new layout. Of the ``clk`` arcs at SS,
+       clock-to-output moves by -84.8 to +110.4 ps and setup by -139.1 to
+       +144.9 ps; at FF by -40.1 to +67.9 and -58.7 to +74.0 ps. The
+       register port's ``reg_rdata`` clock-to-output is 222 ps earlier on
+       average at SS, and its inputs ask up to 223 ps more hold at SS and
+       95 ps at FF
+     - ``flow/model_diff.py`` against release 1.2's views
+   * - clock tree arcs
+     - ``clk``: earliest +23.9 ps at SS (410.0 to 433.9 ps), latest +3.5 ps
+       (506.3 to 509.8 ps); ``reg_clk``: +43.8 ps and +29.1 ps (239.0 to
+       282.9 ps, 263.2 to 292.4 ps)
+     - ``flow/model_diff.py``
+   * - mean clock arrival and skew of ``clk`` at SS
+     - 395.1 ps mean arrival, 51.0 ps skew, port registers within
+       26.9 ps of the mean
+     - sign-off 19, clocks
    * - constraints
-     - the committed constraints, resolved on the ECO layout, equal in every
+     - the committed constraints, resolved on the new layout, equal in every
        slack (``make sdc-readback``)
      - ``make views``
 
-Almost every arc at SS moves a little, because the clock reaches the
-registers later than in release 1.1: the clock tree arcs of ``clk`` start
-1.8 ps and end 14.4 ps later at SS, and in the sign-off's timing the register
-that the port budgets count from sees the clock 1.1 ps later (sign-off 14
-against sign-off 12). The earliest arc moves too, so the shift is not
-confined to the new sinks' leaves. It must come from the tree's upper levels,
-whose wires and cells are release 1.1's, and the new wires beside them are the
-likely cause, which was not traced further.
-The latest sinks are on the leaf that also clocks the new clock gate (the
-pass-through's north stage among them). The register port's arcs move further
-because the router moved ``reg_rdata`` wires beside the ECO's new cells, which
-sit next to the register block's read data register. The largest,
-``reg_rdata[25]``'s clock-to-output at SS, grew from 919.2 to 929.8 ps, far
-inside its 4.0 ns budget.
+Re-time the SM with release 1.3's timing models: they are those of a new
+layout, not small moves of release 1.2's, though every port budget of the
+specification holds (sign-off 19). The comparison above reads release 1.2's
+models, written from run 52's database by ``flow/timing_model.tcl`` one corner
+a session, against run 57's.
 
 Read back as for release 1.1, the views pass: ``make readback`` at SS and FF
-in both modes with a smallest setup margin to the budget of 75.0 ps
-(``l1_rsp_valid``, SS; 76.2 ps in release 1.1) and a smallest hold margin of
-45.1 ps (``reg_req``, FF; 44.7 ps), and ``make sdc-readback`` with every port
-and path group equal to the committed constraints. With the hand-off netlist,
-SPEF and SDC files the block's worst slack in function mode is +2.49 ps for
-setup at SS (+4.30 ps in release 1.1) and +10.15 ps for hold at FF. The setup
-figure is lower because the port budgets count from the register nearest the
-mean clock arrival, and the ECO's new sinks changed which register that is
-(see Known limits).
+in both modes with a smallest setup margin to the budget of 72.3 ps
+(``l1_rsp_valid``, SS; 75.0 ps in release 1.2) and a
+smallest hold margin of 34.1 ps (``reg_req``, FF; 45.1 ps), and ``make
+sdc-readback`` with every port and
+path group equal to the committed constraints. With the hand-off netlist, SPEF
+and SDC files the block's worst slack in function mode is +5.69 ps for
+setup at SS (+2.49 ps in release 1.2) and +11.6 ps for hold at FF.
 
-On the workload at TT the block draws 147.43 mW in sign-off 14 (macros 101.8
-mW with their full-rate figures, flops 20.1, clock tree 11.0, other logic
-14.5), against 147.45 mW in release 1.1, and drops 1.63% (11.4 mV) on VDD and
-1.01% (7.0 mV) on VSS, against 1.63% and 1.00%. Plan your grid as the section
-Power says.
+On the workload at TT the block draws 147.78 mW in sign-off 19 (macros
+101.8 mW with their full-rate figures, flops 20.6, clock tree
+11.1, other logic 14.3), against 147.43 mW in release 1.2, and drops
+1.67% at most on one rail, against 1.63%. Plan your grid as the section Power
+says.
 
-The 27 new flops are in scan chain 2 ahead of ``u_csr.counters[59]``: the
-chains hold 22,216 flops, 2,773 to 2,800 a chain, as
-``build/tlas_eco/scan_chains.txt`` lists them. Chain 2 now holds an even
-number of flops and no longer inverts its data; chains 0 and 5 still do. With
-the parasitics of sign-off 14, ``make shift-ports`` gives a worst slack of
-+1,689.0 ps for setup (``scan_in[0]`` at SS) and +55.1 ps for hold
-(``scan_out[6]`` at FF).
+The scan chains hold 22,410 flops, 2,801 to 2,802 a chain, as
+``build/tlas_release/scan_chains.txt`` lists them. With the parasitics of
+sign-off 19, ``make shift-ports`` gives a worst slack of +1,729.9 ps for setup
+(``scan_in`` at SS) and +55.0 ps for hold (``scan_out[6]`` at FF).
 
-Known limits of release 1.2, besides those of release 1.1 below:
+Known limits of release 1.3, besides those of release 1.1 below:
 
-* The worst setup path at SS is still ``l1_rsp_data[435]`` into
-  ``u_l1_port.capture_data[435]``, now with +4.15 ps (+4.78 ps in release
-  1.1). The port budgets count from the register nearest the mean clock
-  arrival, and after the ECO the sign-off takes another register, whose clock
-  comes 1.1 ps later, so every input-port path at SS lost about that much.
-* ``make spef-correlation`` on run 52 with the parasitics of sign-off 14 gives
-  1.06 ps less setup slack on average over the 211 worst endpoints at SS with
-  the hand-off SPEF, and 19.01 ps less at one of them, ``u_csr.core_rdata[10]``
-  in the ECO's new read data cone (43.95 ps against 62.96 ps). Hold at FF
-  agrees within 5 ps at all 204 endpoints compared. Allow about 20 ps of setup
-  at SS for these differences in a flat timing run of the SM.
-* The sign-off's DRC draws 120 of the die's 600 windows a run. 20 draws on run 52, the
-  default draw of sign-off 14 and 19 seeds chosen for cover, reached 484 of them,
-  all clean; the rest lie mostly over the macros and in fill-only corners,
-  which the draw weights least.
+* The worst setup path at SS is ``l1_rsp_data[167]`` into
+  ``u_l1_port.capture_data[167]``, with +5.7 ps in sign-off 19 (+4.15 ps in
+  release 1.2). ``make spef-correlation`` with the parasitics of sign-off 19
+  gives 3.37 ps more setup slack on average over the 210 worst endpoints at SS
+  with the hand-off SPEF, and at most 25.41 ps more, so the hand-off SPEF is
+  the optimistic one at SS; hold at FF agrees within 5 ps at 206 of 207
+  endpoints (5.32 ps at most).
+* The sign-off's DRC draws 120 of the die's 600 windows a run, and only
+  sign-off 19's draw has run on release 1.3's layout, clean. On release 1.2's
+  layout 20 draws reached 484 of them, all clean; the rest lie mostly over
+  the macros and in fill-only corners, which the draw weights least.
 
 Outline
 -------
@@ -168,21 +162,28 @@ Every view is built from the routed database (``build/tlas/5_eco.odb``) into
 =================== ================================ ============= ==========================================
 view                file                             made by       contents
 =================== ================================ ============= ==========================================
-layout              ``tlas.gds``                     ``make gds``  the kit's drawn cells, and each macro's
+layout              ``tlas.gds``                     ``make gds``  the kit's
+drawn cells, and each macro's
                                                                    outline from its LEF
-abstract            ``views/tlas.lef``               ``make        outline, signal pins, supply pins on the
+abstract            ``views/tlas.lef``               ``make        outline,
+signal pins, supply pins on the
                                                      views``       M8 and M9 straps, M1 to M7 obstructed
-netlist             ``views/tlas.v``                 ``make        the routed netlist with scan, without
+netlist             ``views/tlas.v``                 ``make        the routed
+netlist with scan, without
                                                      views``       fill, decap and taps
 parasitics          ``views/tlas.spef``              ``make        extracted from the routed layout
                                                      views``
-constraints, func   ``views/tlas_func_ss.sdc``,      ``make        function mode, standalone, one file
+constraints, func   ``views/tlas_func_ss.sdc``,      ``make        function
+mode, standalone, one file
                     ``views/tlas_func_ff.sdc``       views``       per corner
-constraints, shift  ``views/tlas_shift_ss.sdc``,     ``make        scan shift mode, standalone, one file
+constraints, shift  ``views/tlas_shift_ss.sdc``,     ``make        scan shift
+mode, standalone, one file
                     ``views/tlas_shift_ff.sdc``      views``       per corner
-timing, func        ``views/tlas_ss.lib``,           ``make        every data port against ``clk`` or
+timing, func        ``views/tlas_ss.lib``,           ``make        every data
+port against ``clk`` or
                     ``views/tlas_ff.lib``            views``       ``reg_clk`` in function mode
-timing, shift       ``views/tlas_shift_ss.lib``,     ``make        every data port against the 5.0 ns shift
+timing, shift       ``views/tlas_shift_ss.lib``,     ``make        every data
+port against the 5.0 ns shift
                     ``views/tlas_shift_ff.lib``      views``       clocks, with scan enabled
 =================== ================================ ============= ==========================================
 

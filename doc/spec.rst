@@ -2285,5 +2285,8 @@ slack.
 Release 1.2 adds one clock gate in ``u_csr`` (``u_error_info_gate``) over the
 9 bits of ERROR_INFO, enabled by its load, a write of 1 to STATUS bit 1 or
 reset, and the three 6-bit ray registers beside the error flags, which load in
-every cycle and have neither enable nor gate. The figures in this section were taken
-before release 1.2 and do not include them.
+every cycle and have neither enable nor gate. Release 1.3 replaces the node
+cache's 64 outstanding flags with the 256 bits of its unanswered counts, which
+are listed above, and adds one open bit to each of the ray stack's two
+request queue entries, behind that entry's gate. The figures in this section
+were taken before release 1.2 and include neither release's registers.

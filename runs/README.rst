@@ -114,10 +114,28 @@ below the table.
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 | 52  | cb6aeab| 3       | 90780 | func ECO| +3.3   | +24.1  | 10.2   |          | 0     | 14863.2  | 65.0  |
 +-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 53  | f38e098| 3       | 92435 | ECO     | -5.2   | +28.0  | 11.1   |          | 0     | 15037.3  | 65.4  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 54  | f38e098| 3       | 92435 | ECO     | +4.7   | +28.0  | 10.0   |          | 0     | 15030.4  | 65.3  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 55  | 48788c3| 3       | 92864 | ECO     | +3.5   | +3.2   | 10.3   |          | 0     | 15028.6  | 65.3  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 56  | 8bff37f| 3       | 93099 | GDS     | +5.6   | +47.5  | 11.6   |          | 0     | 15045.6  | 65.4  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
+| 57  | 3dcd2eb| 3       | 92967 | GDS     | +5.7   | +47.4  | 11.6   |          | 0     | 15036.5  | 65.4  |
++-----+--------+---------+-------+---------+--------+--------+--------+----------+-------+----------+-------+
 
 The commit column gives the last commit before the run. Runs 01 to 05 were
 made while other units were being edited, so their working trees held
 uncommitted changes and no commit rebuilds them exactly.
+
+Runs 53 to 57 are release 1.3: the whole flow on the release 1.1 RTL with
+the release patch, in ``build/tlas_release`` (``runs/53_release_1_3.rst``).
+Runs 53 and 54 were made from working trees with the first form of the
+repairs and flow changes uncommitted, run 55 from commit 48788c3 with the
+outline, pin table and hold trade uncommitted, and run 56 from the RTL of
+commit 8bff37f with the flow of commit 687e716, which was committed after the
+run with the same content. Run 57 is commit 3dcd2eb, the release layout.
 
 Runs 01 and 02 come from the first placement, runs 03 to 05 from the flow with
 the per-stage summaries, and runs 06 and 07 from CI on clean checkouts. From run
@@ -160,7 +178,9 @@ layout of run 17 rebuilt byte for byte. Its first attempt combined
 with ``--record``, was stopped once CI had shown that the shift constraints of
 that commit fail the constraint check. By then 24 checks had passed, drc,
 lvs, gatesim, rtl, equiv, mutants, coverage, slack and goals among them, 6 were
-not applicable (record among them, which wrote the figures it had), and clocks, sdc, constrained and exceptions had not finished. A partial run with ``--record`` on the
+not applicable (record among them, which wrote the figures it had), and
+clocks, sdc, constrained and exceptions had not finished. A partial run with
+``--record`` on the
 same layout at commit 7d9368d (``--only bench,power,exceptions,constrained,sdc,clocks,slack``)
 then passed every check it ran, sdc with 21 of 21 items, and renewed the
 figures in ``signoff.csv`` that the bench, the workload and the constraints had
@@ -264,6 +284,32 @@ and the same 31 checks and figures as sign-off 14, and every own step passed,
 targets and model-diff among them, except the bench at 9 slices, which
 ``signoff/pending`` lists, so ``make signoff`` ended OPEN after 86 minutes
 (``signoff_15_excerpt.txt``).
+
+Sign-off 16 is ``signoff run signoff/tlas_release.toml --release`` on run 56
+in a working tree of commit 5ba89fa: SIGNOFF FAIL, 28 checks passed, faults
+(7 of 7) and gatesim (12 runs on both netlists) among them, and clocks (port
+skew 37.6 ps at SS against 34) and record (synthesized cells and excepted
+endpoints) failed (``signoff_16_excerpt.txt``). Sign-off 17 was ``make
+signoff SIGNOFF_FLAGS="--release --record"`` on a clean checkout of commit
+3dcd2eb: its flow rebuilt run 57 byte for byte, the sign-off command refused
+the pair of flags, and the targets step failed on the planned starting
+utilization of the kept outline; it was stopped. Sign-off 18 is ``signoff run
+signoff/tlas_release.toml --record --only size,exceptions`` on run 57, which
+renewed the figures of those two checks alone (synthesized cells 72,883,
+exceptions 32, excepted endpoints 18,930 and the longest bounded delay 5.68
+ns; ``signoff_18_excerpt.txt``). Sign-off 19 is the release run of 1.3: ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit dec3763. Its
+flow rebuilt run 57 byte for byte (routed DEF sha256 b48a8f03f07b..., GDS
+96aacaa973de...), and the sign-off command ended in SIGNOFF PASS with the
+release bars: 30 checks passed, record (17 of 17), faults (7 of 7) and clocks
+(26.9 ps at SS) among them, and 4 not applicable (``signoff_19_excerpt.txt``).
+The own steps of its ``make signoff`` had not ended when this was written. On
+the same layout in a working tree every own step passed, scan-sim, equiv,
+reset-paths, readback, sdc-readback, spef-correlation, shift-ports, xprop and
+the bench at 6 to 9 slices (18.000, 18.000, 18.086, 18.264) among them, but
+targets, whose one failing item is listed (``make_signoff_targets``). CI
+(``.ci/run`` on a clean clone with an empty HOME) passed on commit bd62f48 in
+1,222 s.
 
 ``drc_windows_run52.txt`` maps the windows of run 52 that the sign-off's
 sampled DRC has drawn: the default draw of sign-off 14 and 19 seeds run with
@@ -386,3 +432,6 @@ Records
 * `45_functional_eco.rst`: release 1.2's functional ECO on run 44, its patch,
   the runs that placed, repaired and routed it (runs 45 to 52), and the frozen
   layout.
+* `53_release_1_3.rst`: release 1.3's repairs, why it is a new run in the
+  released outline and pins, the hold trade and the port clocks of the ECO
+  stage, and the tests that fail on release 1.2 (runs 53 to 57).
