@@ -17,12 +17,7 @@ checks passed, record (17 of 17), faults (7 of 7) and clocks among them, and
 the other four not applicable. It measures +5.69 ps of setup at SS and
 +8.18 ps of hold at FF, and meets the goals that release 1.1 set: 147.78 mW
 against at most 205, 15,036.5 um2 of standard cells against at most 16,000, and a
-static drop of 1.67% against at most 2.0% a rail. The own steps of its ``make
-signoff`` had not ended when this was written. On the same layout in a working
-tree every own step passed, scan-sim, equiv, reset-paths, readback,
-sdc-readback, spef-correlation, shift-ports, xprop and the bench at 6 to 9
-slices (18.000, 18.000, 18.086, 18.264) among them, but targets, whose one
-failing item is listed (``make_signoff_targets``).
+static drop of 1.67% against at most 2.0% a rail. Every own step of its ``make signoff`` passed, scan-sim, equiv, reset-paths, readback, sdc-readback, spef-correlation, shift-ports, xprop and bench-rates (18.000, 18.000, 18.086, 18.264) among them, but two that ``signoff/pending`` lists, the targets step's planned starting utilization and the bench at 9 slices (18.264), so ``make signoff`` ended OPEN after 121 minutes.
 
 Release 1.3
 -----------

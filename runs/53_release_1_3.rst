@@ -144,12 +144,7 @@ SIGNOFF PASS: 30 checks passed, among them record (17 of 17, with the two
 figures of sign-off 18 and release 1.1's others), clocks (port registers
 within 26.9 ps of the mean at SS and 27.4 ps at TT), faults (7 of 7), gatesim
 and goals; setup +5.69 ps at SS, hold +8.18 ps at FF, 147.78 mW, 15,036.5 um2
-and a drop of 1.67%. The own steps of its ``make signoff`` had not ended when
-this was written. On the same layout in a working tree every own step passed,
-scan-sim, equiv, reset-paths, readback, sdc-readback, spef-correlation,
-shift-ports, xprop and the bench at 6 to 9 slices (18.000, 18.000, 18.086,
-18.264) among them, but targets, whose one failing item is listed
-(``make_signoff_targets``).
+and a drop of 1.67%. Every own step of its ``make signoff`` passed, scan-sim, equiv, reset-paths, readback, sdc-readback, spef-correlation, shift-ports, xprop and bench-rates (18.000, 18.000, 18.086, 18.264) among them, but two that ``signoff/pending`` lists, the targets step's planned starting utilization and the bench at 9 slices (18.264), so ``make signoff`` ended OPEN after 121 minutes.
 
 Reset paths to the ports
 ------------------------

@@ -303,11 +303,7 @@ flow rebuilt run 57 byte for byte (routed DEF sha256 b48a8f03f07b..., GDS
 96aacaa973de...), and the sign-off command ended in SIGNOFF PASS with the
 release bars: 30 checks passed, record (17 of 17), faults (7 of 7) and clocks
 (26.9 ps at SS) among them, and 4 not applicable (``signoff_19_excerpt.txt``).
-The own steps of its ``make signoff`` had not ended when this was written. On
-the same layout in a working tree every own step passed, scan-sim, equiv,
-reset-paths, readback, sdc-readback, spef-correlation, shift-ports, xprop and
-the bench at 6 to 9 slices (18.000, 18.000, 18.086, 18.264) among them, but
-targets, whose one failing item is listed (``make_signoff_targets``). CI
+Every own step of its ``make signoff`` passed, scan-sim, equiv, reset-paths, readback, sdc-readback, spef-correlation, shift-ports, xprop and bench-rates (18.000, 18.000, 18.086, 18.264) among them, but two that ``signoff/pending`` lists, the targets step's planned starting utilization and the bench at 9 slices (18.264), so ``make signoff`` ended OPEN after 121 minutes. CI
 (``.ci/run`` on a clean clone with an empty HOME) passed on commit bd62f48 in
 1,222 s.
 
